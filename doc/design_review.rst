@@ -1,0 +1,115 @@
+Cauca-VSE design review record
+==============================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the abutted edge and the corners, the clock and power
+plans, and the design's own hazards. Each fault below was shown with a failing case, and the plan was
+corrected. A second review of the corrected plan added findings 10 to 13. The last column names the
+test or run that covers each finding. Bench runs are those of the top-level testbench, named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plane entry was due at the stream header. Band 3 ends on the plane's last sample, so a
+       FIFO filled late in plane p refused the entry of plane p+1 and lost all of its cubes, about
+       25,000 cycles before the first of them formed. A switch at the header could also give the
+       last cubes of beam 63 the next plane's azimuth and iso.
+     - high
+     - A plane marker travels with the samples, and the entry is pushed when the band starts. Cubes
+       see the FIFO full one entry early.
+     - Bench run drop (band 3, sink stalled across plane ends, last cubes compared bit for bit).
+   * - 2
+     - The credit count was tested at the merge and decremented two registers later. A stalled
+       neighbour received seven or eight words into a six-entry buffer, and its west register lost
+       one or two.
+     - high
+     - The counter sits beside the merge and counts a word when it is committed there. The buffer
+       has seven entries.
+     - Protocol models (make model), bench run chain (stalled sink, continuous upstream traffic).
+   * - 3
+     - After rst_n in mid-plane, cubes were formed against a previous plane that was never buffered,
+       and unknown SRAM contents reached the chain.
+     - high
+     - After a reset the tap waits for a plane header. Cubes need both planes captured since the
+       reset, with consecutive plane numbers.
+     - Bench run restart. Four-state Icarus run with unknown SRAM contents (first full pass).
+   * - 4
+     - Each side of the abutment was allowed 4.9 ns from port to register, so an abutted pair formed
+       a 9.8 ns path against about 8.0 ns.
+     - medium
+     - Every chain and stream port is registered at its pin, and each inside port path is held to
+       3.3 ns.
+     - Inside port-path check at every corner and the four-instance row timing (first full pass).
+   * - 5
+     - axi_clk reaches its pin up to 0.5 ns after clk, and the plan timed the crossings at zero
+       offset. A divider left in during shift runs axi_clk at 80 ns.
+     - medium
+     - The SDC gives axi_clk a source-latency window of 0 to 0.6 ns. Shift timing at 40 ns covers
+       80 ns, and the axi_clk chain is at most half as long as a clk chain.
+     - Sign-off timing of both modes. Scan shift simulation at 40 and 80 ns (first full pass).
+   * - 6
+     - The configuration registers were gated by the write pulse, which cannot occur while rst_n
+       holds the AXI ready signals low, so their reset never reached them.
+     - medium
+     - Every clock gate is opened while its domain's reset is asserted.
+     - Bench runs axi (reset values) and resets (resets at minimum length from a random state).
+       Four-state Icarus run (first full pass).
+   * - 7
+     - Plane entries never left the FIFO, so a receiver could not find plane or volume boundaries
+       or see a dropped plane tail.
+     - medium
+     - Each plane entry becomes a marker slot with the plane number, volume start and drop bit.
+     - Bench runs workload and drop (marker slots against the model).
+   * - 8
+     - Thresholds and shift took effect when written, so two instances written a few cycles apart
+       converted the shared seam beam with different settings.
+     - medium
+     - Settings are sampled at the plane header. Finding 11 completes this fix.
+     - Bench run settings.
+   * - 9
+     - The farthest sinks are 2.5 to 2.9 mm of wire from a south-edge clock pin, which estimates 2.3
+       to 3.0 ns of insertion against the 2.7 ns cap.
+     - medium
+     - clk at the middle of the south edge, a trunk up the column boundary to a root at band level,
+       and leaf-level gates for the capture registers.
+     - Trial clock tree on the trial floorplan, measured by the clock report script.
+   * - 10
+     - Port minimum delays of 0 ns leave about 0.1 ns of hold margin across the abutted edge, so a
+       neighbour whose clk arrives 0.4 ns later captures the next word.
+     - medium
+     - The integration rules limit the clk-pin skew between neighbours to 0.4 ns. Every chain and
+       stream port carries a minimum delay of -0.3 ns, so each side holds 0.3 ns of extra hold
+       margin.
+     - Sign-off hold timing at the fast corner. Row hold run with the skew in both directions
+       (first full pass).
+   * - 11
+     - Sampling at the header does not make all instances change on the same plane. A header that
+       passes between the writes to two instances, or between the high and low thresholds of one,
+       gives the shared seam beam different voxels for a whole plane.
+     - medium
+     - Settings go to shadow registers and are loaded at the header of the plane named in APPLY.
+       Software arms all four instances well before that plane.
+     - Bench run settings. A four-instance run is planned with the row simulation (first full pass).
+   * - 12
+     - No port or register tells a hardened instance which band it owns, so four identical macros
+       would all extract beams 0 to 15.
+     - high
+     - The BAND register with a VALID bit, cleared by rst_n. Nothing is extracted until it is
+       written, and it is sampled at each plane header.
+     - Bench runs with bands 0, 1 and 3, and the idle run with VALID clear. The four-instance run with
+       identical netlists is planned with the row simulation (first full pass).
+   * - 13
+     - A refused plane entry lost the volume-start bit and the report of the previous plane's loss,
+       and plane 0 pushed no entry.
+     - medium
+     - Every captured plane pushes an entry. Volume start and drop stay pending until an entry is
+       accepted, and drop means any loss since the last accepted entry.
+     - Bench run drop (volume boundary, refused entry).

@@ -1,0 +1,334 @@
+Cauca-VSE specification
+=======================
+
+Cauca-VSE extracts iso-surfaces from the beamformed volumes of an underwater 3D imaging sonar. It is
+built once, as the hard macro ``cauca_vse`` on IHP SG13G2, and the sonar processor places four instances
+in a row by abutment. Instance k owns elevation beams 16k to 16k+15. The beamformer stream enters
+every instance on its west edge and leaves on its east edge unchanged, three cycles later. Each
+instance turns its band of beams into marching-cubes vertices and adds them to the vertex chain, which
+also runs from west to east and leaves the row at its east end.
+
+The macro is the only hardened level and has no partitions. Ports and registers are specified in the
+interface reference, and the review of this plan is kept in the design review record.
+
+Stream
+------
+
+The stream carries one word per cycle at most.
+
+========= ==== ==================================================================================
+Field     Bits Meaning
+========= ==== ==================================================================================
+valid     1    a word is present; valid can drop between any two words
+mag       16   unsigned sample magnitude, or the header payload
+side      8    side[7] marks a header word; side[6] marks the first word (header index 0 of a
+               plane, range bin 0 of a beam); side[5:0] holds the beam on samples and the header
+               index on headers
+========= ==== ==================================================================================
+
+A plane is three header words followed by 64 beams of 512 range bins, in beam order and then range
+order. Header index 0 holds the azimuth sine and index 1 the azimuth cosine, both signed Q1.15, and
+index 2 holds the plane number within the volume. Other header indices are ignored. A plane is 32,771
+words, so 50 volumes of 64 planes per second take 91.2% of the 115 MHz cycles. Plane 0 starts a
+volume. The block does not check the stream format. Samples past range bin 511 of a beam are not
+captured.
+
+Units and pipeline
+------------------
+
+================ ===========================================================================================
+Unit             Function
+================ ===========================================================================================
+stream_tap       three registers from west to east pins, header decode, band capture, settings apply
+return_detector  hysteresis state along range, shift and saturation to 8-bit voxels
+plane_buffer     packs 8 voxels of a beam into a 64-bit word, two plane sets of two banks, read-ahead
+seam_buffer      seam beam of the previous and the current plane
+cube_classifier  assembles 8 corners a cycle, case against iso, empty test, FIFO push and drop rule
+cube_fifo        256 entries of 96 bits over three two-port SRAMs, with an output register
+vertex_dispatch  edge enumeration, lane assignment, plane context and marker slots
+vertex_lane      edge fraction, interpolation, coordinate conversion, rounding and saturation
+vertex_chain     west register, 7-entry input buffer with bypass, merge, credits, east register
+axi_regs         AXI4-Lite slave, configuration, elevation trig table, counters
+================ ===========================================================================================
+
+LANES (1 or 2) sets the number of vertex lanes. It is a parameter of the top whose default is the
+chosen value.
+
+Stream tap
+~~~~~~~~~~
+
+The west register samples every stream word. A second register and the east register follow, so a
+word present on the west pins in cycle t is on the east pins in cycle t+3. The three registers copy
+every field in every cycle, valid or not. They are cleared by rst_n, so east_st_valid is low during
+reset.
+
+The tap decodes the word leaving the west register. Header index 0 latches the azimuth sine, index 1
+the azimuth cosine and index 2 the plane number. At header index 2 the tap also does the following,
+in this order:
+
+#. If APPLY.ARM is set and APPLY.PLANE equals the plane number, the active settings are loaded from
+   the shadow settings, APPLY.ARM is cleared and STATUS.APPLIED is set.
+#. BAND and BAND.VALID are sampled for the plane.
+#. The plane is opened. The active settings, the sampled band, the plane number and the azimuth trig
+   belong to this plane until the next header index 2.
+
+After rst_n the tap captures nothing until header index 2 has been seen. A plane is captured when it
+was opened with BAND.VALID set. The captured samples are those of the band's beams, 16*BAND to
+16*BAND+15, at local beams 0 to 15, and the seam beam 16*BAND+16 at local beam 16 when BAND is 0 to
+2. The tap counts range bins from 0 at each sample with side[6] set.
+
+Return detector
+~~~~~~~~~~~~~~~
+
+The detector works along range within each captured beam. Its state is SEARCH at range bin 0, before
+the sample is considered, and it updates on every sample.
+
+======== ====================== ========== ==============
+State    Condition              Next state Voxel
+======== ====================== ========== ==============
+SEARCH   mag >= THRESH.HIGH     RETURN     sat(mag >> s)
+SEARCH   otherwise              SEARCH     0
+RETURN   mag < THRESH.LOW       DONE       0
+RETURN   otherwise              RETURN     sat(mag >> s)
+DONE     any                    DONE       0
+======== ====================== ========== ==============
+
+Here s is PROC.SHIFT (0 to 15) and sat(v) is min(v, 255). The voxel is 8 bits unsigned. The
+thresholds and the shift are the plane's active settings.
+
+Plane buffer and seam buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plane set holds 16 beams x 512 range bins x 8 bits in two single-port 512x64 SRAMs. Plane
+number p is written to set p mod 2 (set A is pb0 and pb1, set B is pb2 and pb3). The bank is local
+beam bit 0, and the address is {beam[3:1], range[8:3]}. Byte i of a word holds range bin 8*g+i of
+range group g.
+
+The seam SRAM (two-port 512x16) holds the seam beam at address = range bin, in byte p mod 2. Port A
+writes the current plane's byte with the byte mask and port B reads the previous plane's byte.
+
+In each group of eight range bins, each plane-buffer SRAM sees at most one access in steady state, and
+two at a beam change. The write (beam c, current set) and the reads (beam c-1 of the current set and
+beams c-1 and c of the previous set) fall on four different SRAMs. Reads run ahead of writes, so that
+no address of a two-port SRAM is read and written in the same cycle, because these SRAMs have no
+collision handling. Every SRAM output is captured by a register with no logic in front of it, and the
+bank select follows in the next cycle. The SRAM power-up contents are unknown, and the design never
+forms a cube from a word that was not written since rst_n.
+
+Cube classifier
+~~~~~~~~~~~~~~~
+
+Cubes are formed in plane p only when plane p and plane p-1 were both captured since rst_n, with the
+same band, and the plane number of p is exactly one more than that of p-1. The first plane after a
+reset and plane 0 of every volume therefore only fill the plane buffers.
+
+When voxel V(p, c, r) arrives, with c from 1 to 16 (16 only for BAND 0 to 2) and r from 1 to 511, the
+cube (p, c, r) has all its corners. Corner (i, j, k) has range r-1+i, local beam c-1+j and plane
+p-1+k. The corners are numbered as below, and edge e joins the two corners given.
+
+====== ========= ========= ========= ==== ======= ==============
+Corner (i, j, k) Corner    (i, j, k) Edge Corners Direction
+====== ========= ========= ========= ==== ======= ==============
+0      (0, 0, 0) 4         (0, 0, 1) 0    0-1     range
+1      (1, 0, 0) 5         (1, 0, 1) 1    1-2     beam
+2      (1, 1, 0) 6         (1, 1, 1) 2    2-3     range
+3      (0, 1, 0) 7         (0, 1, 1) 3    3-0     beam
+\                                    4    4-5     range
+\                                    5    5-6     beam
+\                                    6    6-7     range
+\                                    7    7-4     beam
+\                                    8    0-4     plane
+\                                    9    1-5     plane
+\                                    10   2-6     plane
+\                                    11   3-7     plane
+====== ========= ========= ========= ==== ======= ==============
+
+A corner is inside when its voxel is at most PROC.ISO of plane p. Bit n of the 8-bit case is set when
+corner n is inside. A cube with case 0 or 255 is empty and is not pushed. An edge is crossed when its
+two corners differ in the case, which gives the standard 256-case marching-cubes edge table. A
+non-empty cube is pushed into the cube FIFO with its eight corner voxels, its case, c and r.
+
+Plane entry and drop rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a captured plane reaches local beam 0, range bin 0 in the classifier, 512 cycles before its
+first cube, the classifier pushes a plane entry. This happens for every captured plane, including
+those that form no cubes. The entry holds the azimuth sine and cosine of the previous and the current
+plane, PROC.ISO, the plane number, the volume-start bit and the drop bit.
+
+Cubes see the FIFO as full when it holds 255 entries, and a plane entry only when it holds 256.
+
+* A plane entry that finds the FIFO full is refused. Every non-empty cube of that plane is then
+  dropped.
+* A cube that finds the FIFO full is dropped, and so is every later cube of the same plane, even if
+  room has appeared.
+* Each dropped cube increments DROP_COUNT and sets STATUS.DROP.
+* The volume-start bit of an entry is set when its plane number is 0, or when an earlier entry with
+  the bit set was refused since the last accepted entry.
+* The drop bit of an entry is set when any cube was dropped, or any entry refused, since the last
+  accepted entry.
+
+The receiver can therefore trust that a plane whose next marker has the drop bit clear lost nothing,
+and that no volume start is lost.
+
+Vertex dispatch and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher pops the FIFO in order. A plane entry loads the plane context for the cubes that
+follow and becomes one marker slot. A cube becomes one vertex slot for each crossed edge, in ascending
+edge number. The slots form one ordered sequence. Consecutive slots of the sequence are packed into
+chain words, slot 0 first, and a word can hold slots of two cubes. A word with one slot has it in slot
+0 and has slot 1 invalid. When LANES is 1, every word has slot 1 invalid. Lane n computes the
+vertices that go into slot n.
+
+Each lane sustains one vertex a cycle while the chain accepts words.
+
+Numeric definitions
+~~~~~~~~~~~~~~~~~~~
+
+For a crossed edge, a is the voxel of its inside corner and b that of its outside corner, so
+a <= iso < b. The edge fraction, an 8-bit unsigned value, is
+
+    t = floor(256 * (iso - a) / (b - a))
+
+which lies in 0 to 255. It is computed by an 8-step restoring divider.
+
+Positions are measured from the inside corner towards the outside corner. Let (ia, ja, ka) be the
+inside corner and (ib, jb, kb) the outside corner. The range in Q9.8 (17 bits unsigned) is
+
+    R = 256 * (r - 1 + ia) + t        for a range edge with ib > ia
+    R = 256 * (r - 1 + ia) - t        for a range edge with ib < ia
+    R = 256 * (r - 1 + ia)            otherwise
+
+Trig values are signed Q1.15. Elevation entry n of the table (ELEV n) belongs to local beam n, so
+the inside corner uses entry c-1+ja and the outside corner entry c-1+jb. Azimuth trig of plane p-1
+belongs to k = 0 and that of plane p to k = 1. Along an edge in the direction of a trig value, that
+value is interpolated as
+
+    interp(va, vb) = va + floor((vb - va) * t / 256)
+
+and elsewhere it is the inside corner's value. This gives ce and se (elevation cosine and sine), and
+ca and sa (azimuth cosine and sine). The coordinates in units of 1/64 range bin are
+
+    h = floor(R * ce / 2^15)
+    x = sat16(rne(h * ca, 17))
+    y = sat16(rne(h * sa, 17))
+    z = sat16(rne(R * se, 17))
+
+where rne(v, n) divides v by 2^n and rounds half to even, and sat16 clamps to -32768 to 32767. All
+products are exact. h is 18 bits signed. The value 0x8000 of a trig entry stands for -1.0, so
+saturation is reached only at that value.
+
+Vertex word and marker slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chain word is 128 bits in two 64-bit slots, slot 0 in bits 63:0 and slot 1 in bits 127:64.
+
+========== ======= ================================================
+Slot bits  Field   Vertex slot
+========== ======= ================================================
+15:0       x       signed, 1/64 range bin
+31:16      y       signed, 1/64 range bin
+47:32      z       signed, 1/64 range bin
+63         valid   1
+62         first   1 on the first vertex of a cube
+61:58      edge    edge number 0 to 11
+57:50      case    cube case
+49:48      band    BAND of the plane
+========== ======= ================================================
+
+A marker slot has edge 15, first 1 and case 0. Its x holds the plane number, y bit 0 the volume-start
+bit and y bit 1 the drop bit, and z bits 7:0 the plane's ISO. Its other bits are 0. An invalid slot
+is all zeros. When east_vx_valid is low, east_vx_data is zero.
+
+A receiver rebuilds the triangles of each band from the case and the edge numbers. Vertices of one
+cube are consecutive slots of one band, starting at the slot with first set.
+
+Vertex chain
+~~~~~~~~~~~~
+
+The chain has its own registers at both pins. The west register samples every word from upstream and
+can refuse none. A word bypasses the 7-entry input buffer when the buffer is empty and the merge can
+send it in the same cycle, and enters the buffer otherwise. The merge sends the upstream word first,
+and a local word only when no upstream word is waiting. It sends only while its credit counter is
+above zero.
+
+The counter starts at 7, the downstream buffer depth, after rst_n. It is decremented in the cycle a
+word is committed to the merge register and incremented by each pulse of east_vx_credit, which is
+first captured in a register at the east pin. The west pin register drives west_vx_credit with one
+pulse for each word popped from the buffer or bypassed. An idle instance passes a word in exactly
+three cycles: the west register, the merge register and the east register.
+
+The lanes stall together, by clock gates on a shared advance enable, while the merge cannot take the
+local word.
+
+The round trip, the buffer depth for full rate and the rules checked by the protocol models are given
+in the model reference of the protocol models.
+
+Configuration
+~~~~~~~~~~~~~
+
+Thresholds, shift and iso are written to shadow registers and take effect at the header of the plane
+named in APPLY, as given above. Writing all four instances' shadow registers and then arming them with
+one plane number, well before that plane, makes every instance change on the same plane. BAND is
+sampled at every header index 2, and a plane opened without BAND.VALID is not captured. The elevation
+trig table is static configuration and must be written only while the instance is idle (STATUS.IDLE
+set and no plane being captured). Registers and counters are in the clk domain. The register map is
+given in the interface reference.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ============ ===========================================
+Clock    Port     Period       Domain
+======== ======== ============ ===========================================
+clk      clk      8.695 ns     everything except the AXI4-Lite handshake
+axi_clk  axi_clk  17.39 ns     AXI4-Lite slave handshake
+======== ======== ============ ===========================================
+
+axi_clk is clk divided by two at chip level, so its rising edges follow every second rising edge of
+clk. It must reach its pin 0 to 0.6 ns after clk at every corner. Paths between the clocks are timed
+as synchronous paths with one clk period over that window, and no synchronizer is used.
+
+Both resets are synchronous and active low.
+
+* rst_n resets every register of the core, the stream and chain registers included, and holds the
+  AXI ready outputs low. While it is low, east_st_valid, east_vx_valid and west_vx_credit are low,
+  east_vx_credit is ignored and no AXI access is accepted. An AXI response already due is still
+  given. A write whose register update falls in the reset is lost. rst_n must be held low for at least
+  4 clk cycles, so that every clock gate opens and at least two axi_clk edges see it.
+* axi_resetn resets the AXI slave's handshake state alone. An access in flight is discarded without a
+  response, and a write whose data has not yet been handed to the clk domain is not performed. The
+  configuration, the counters and the data path are not affected. axi_resetn must be held low for at
+  least 2 axi_clk cycles.
+
+Every clock gate is opened while its domain's reset is asserted, so that the synchronous reset reaches
+the registers behind it. An access presented in the first cycle after a reset ends is accepted.
+
+The modes are func and shift. Shift clocks clk and axi_clk at 40 ns with scan_en at 1. Full scan
+uses eight chains, scan_in[i] to scan_out[i]. No chain mixes the two clocks, and the axi_clk chain
+is at most half as long as a clk chain. Clock gates are sg13g2_slgcp_1 behind the clock_gate
+wrapper, with SCE tied to scan_en. The lanes' advance enable, the configuration registers, the SRAM
+capture registers and the chain buffer are gated.
+
+Integration rules
+-----------------
+
+* rst_n is common to the whole row and to the chain's source and sink, so every credit counter and
+  input buffer restarts together.
+* axi_clk reaches each instance 0 to 0.6 ns after its clk.
+* The clk pins of neighbouring instances are at most 0.4 ns apart at every corner. Each chain and
+  stream port path inside the macro carries 0.3 ns more minimum delay than a plain hold check asks,
+  which covers that skew in both directions.
+* Settings are written to all four instances and armed with one plane number between two plane
+  headers.
+* The first instance ties its west inputs low, and the row's sink returns one credit for each word it
+  frees from its own buffer of 7 entries.
+
+Verification
+------------
+
+A Python reference model of the whole instance writes the stimulus and the expected results into
+tests/cases. The self-checking testbench reads them, compares the stream at the east pins with the
+west stream three cycles earlier, and compares the local vertex and marker slots, in order, with the
+model. Vertex timing is not compared, since only the order of slots is specified.
