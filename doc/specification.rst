@@ -119,8 +119,10 @@ Cube classifier
 ~~~~~~~~~~~~~~~
 
 Cubes are formed in plane p only when plane p and plane p-1 were both captured since rst_n, with the
-same band, and the plane number of p is exactly one more than that of p-1. The first plane after a
-reset and plane 0 of every volume therefore only fill the plane buffers.
+same band, and the plane number of p is exactly one more than that of p-1, compared without wrap
+(a plane 0 never follows 65535). Plane p-1 is the plane opened last before p, whether or not it was
+captured. The first plane after a reset and plane 0 of every volume therefore only fill the plane
+buffers.
 
 When voxel V(p, c, r) arrives, with c from 1 to 16 (16 only for BAND 0 to 2) and r from 1 to 511, the
 cube (p, c, r) has all its corners. Corner (i, j, k) has range r-1+i, local beam c-1+j and plane
@@ -216,8 +218,9 @@ ca and sa (azimuth cosine and sine). The coordinates in units of 1/64 range bin 
     z = sat16(rne(R * se, 17))
 
 where rne(v, n) divides v by 2^n and rounds half to even, and sat16 clamps to -32768 to 32767. All
-products are exact. h is 18 bits signed. The value 0x8000 of a trig entry stands for -1.0, so
-saturation is reached only at that value.
+products are exact. h is 18 bits signed. The value 0x8000 of a trig entry stands for -1.0. Since R
+is at most 130,816 and every trig value is at most 1.0 in magnitude, x, y and z stay within -32,704
+to 32,704, and the saturation is kept for the full range of the arithmetic alone.
 
 Vertex word and marker slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,9 +240,9 @@ Slot bits  Field   Vertex slot
 49:48      band    BAND of the plane
 ========== ======= ================================================
 
-A marker slot has edge 15, first 1 and case 0. Its x holds the plane number, y bit 0 the volume-start
-bit and y bit 1 the drop bit, and z bits 7:0 the plane's ISO. Its other bits are 0. An invalid slot
-is all zeros. When east_vx_valid is low, east_vx_data is zero.
+A marker slot has valid 1, first 1, edge 15, case 0 and the plane's band. Its x holds the plane
+number, y bit 0 the volume-start bit and y bit 1 the drop bit, and z bits 7:0 the plane's ISO. Its
+other bits are 0. An invalid slot is all zeros. When east_vx_valid is low, east_vx_data is zero.
 
 A receiver rebuilds the triangles of each band from the case and the edge numbers. Vertices of one
 cube are consecutive slots of one band, starting at the slot with first set.
@@ -262,8 +265,14 @@ three cycles: the west register, the merge register and the east register.
 The lanes stall together, by clock gates on a shared advance enable, while the merge cannot take the
 local word.
 
-The round trip, the buffer depth for full rate and the rules checked by the protocol models are given
-in the model reference of the protocol models.
+The counter is tested at its registered value, so a credit returned in a cycle can be spent from the
+next cycle on. A commit and a returned credit in the same cycle leave the counter unchanged. A credit
+spent in cycle 0 passes the merge register, the east register, the downstream west register, the
+downstream credit register and the east credit register, and can be spent again in cycle 6. The round
+trip is therefore six cycles, and six entries are the least that sustain one word a cycle. The buffer
+has seven, one more than the round trip needs, so the chain keeps full rate if a register is later
+added to the credit path. The protocol models (``make model``) check these rules for loss, duplication, overflow,
+order and deadlock, and check full rate at depth 7. Their reference gives what they leave out.
 
 Configuration
 ~~~~~~~~~~~~~
