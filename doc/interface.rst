@@ -67,8 +67,12 @@ for an address that holds no register, where a read returns zero and a write cha
 to a read-only register are ignored with OKAY. wstrb selects the bytes written in every read-write
 register.
 
-A write reaches its register in the clk domain as one pulse of one clk cycle. A read returns the
-register as it stood in the clk cycle in which the read was accepted.
+The ready outputs rise one axi_clk cycle after the valid inputs are sampled with the slave idle. A
+write accepted at axi_clk edge E reaches its register in the clk domain as one pulse of one clk
+cycle and updates it at the next clk edge, E plus one clk period. bvalid rises at E. A read accepted
+at E returns the register as it stood in the clk cycle that ends at E, and rvalid rises at E. The
+address bits [1:0] are ignored. STATUS honours wstrb[0]. A counter is cleared by any write to it,
+whatever wstrb holds. An APPLY write without byte 3 leaves ARM to the header's apply.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

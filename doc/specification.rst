@@ -111,8 +111,8 @@ In each group of eight range bins, each plane-buffer SRAM sees at most one acces
 two at a beam change. The write (beam c, current set) and the reads (beam c-1 of the current set and
 beams c-1 and c of the previous set) fall on four different SRAMs. Reads run ahead of writes, so that
 no address of a two-port SRAM is read and written in the same cycle, because these SRAMs have no
-collision handling. Every SRAM output is captured by a register with no logic in front of it, and the
-bank select follows in the next cycle. The SRAM power-up contents are unknown, and the design never
+collision handling. Every SRAM output is captured by a register with only its synchronous reset gate
+in front of it, and the bank select follows in the next cycle. The SRAM power-up contents are unknown, and the design never
 forms a cube from a word that was not written since rst_n.
 
 Cube classifier
@@ -158,7 +158,9 @@ first cube, the classifier pushes a plane entry. This happens for every captured
 those that form no cubes. The entry holds the azimuth sine and cosine of the previous and the current
 plane, PROC.ISO, the plane number, the volume-start bit and the drop bit.
 
-Cubes see the FIFO as full when it holds 255 entries, and a plane entry only when it holds 256.
+Cubes see the FIFO as full when it holds 255 entries, and a plane entry only when it holds 256. The
+count is taken at the start of the decision cycle and holds every entry pushed earlier and not yet
+popped, the output register included. A pop in the same cycle is not counted.
 
 * A plane entry that finds the FIFO full is refused. Every non-empty cube of that plane is then
   dropped.
@@ -302,10 +304,12 @@ as synchronous paths with one clk period over that window, and no synchronizer i
 Both resets are synchronous and active low.
 
 * rst_n resets every register of the core, the stream and chain registers included, and holds the
-  AXI ready outputs low. While it is low, east_st_valid, east_vx_valid and west_vx_credit are low,
-  east_vx_credit is ignored and no AXI access is accepted. An AXI response already due is still
-  given. A write whose register update falls in the reset is lost. rst_n must be held low for at least
-  4 clk cycles, so that every clock gate opens and at least two axi_clk edges see it.
+  AXI ready outputs low. From the first clk edge that samples it low until it is released,
+  east_st_valid, east_vx_valid and west_vx_credit are low and east_vx_credit is ignored. The AXI
+  ready outputs are low in every axi_clk cycle that starts at an edge sampling rst_n low. A handshake
+  made at an edge that samples rst_n low is still answered with OKAY, and its write is lost. An AXI
+  response already due is still given. rst_n must be held low for at least 4 clk cycles, so that
+  every clock gate opens and at least two axi_clk edges see it.
 * axi_resetn resets the AXI slave's handshake state alone. An access in flight is discarded without a
   response, and a write whose data has not yet been handed to the clk domain is not performed. The
   configuration, the counters and the data path are not affected. axi_resetn must be held low for at
