@@ -113,6 +113,7 @@ Address Name          Kind  Fields                                       Reset
 0x02C   VERTEX_COUNT  CLR   vertex slots sent, markers excluded          0
 0x030   LAST_PLANE    RO    [15:0] plane number of the last header,      0
                             [16] a header was seen since rst_n
+0x034   LANES         RO    [31:0] number of vertex lanes of the build    1
 0x100   ELEV0         RW    [15:0] COS, [31:16] SIN of local beam 0      0
 ...     ...           RW    ...                                          0
 0x140   ELEV16        RW    [15:0] COS, [31:16] SIN of local beam 16     0

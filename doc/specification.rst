@@ -51,8 +51,9 @@ vertex_chain     west register, 7-entry input buffer with bypass, merge, credits
 axi_regs         AXI4-Lite slave, configuration, elevation trig table, counters
 ================ ===========================================================================================
 
-LANES (1 or 2) sets the number of vertex lanes. It is a parameter of the top whose default is the
-chosen value.
+LANES (1 or 2) sets the number of vertex lanes. It is a parameter of the top whose default, 1, was
+chosen at the first synthesis as the count nearest the planned 31,000 placed cells (one lane is about
+14,500 cells). The LANES register reports it.
 
 Stream tap
 ~~~~~~~~~~

@@ -1,4 +1,6 @@
-module axi_regs (
+module axi_regs #(
+    parameter int LANES = 1
+) (
     input  logic         clk,
     input  logic         axi_clk,
     input  logic         rst_n,
@@ -74,11 +76,12 @@ module axi_regs (
     localparam logic [9:0] WORD_DROP_COUNT = 10'h00A;
     localparam logic [9:0] WORD_VERTEX_COUNT = 10'h00B;
     localparam logic [9:0] WORD_LAST_PLANE = 10'h00C;
+    localparam logic [9:0] WORD_LANES = 10'h00D;
     localparam logic [9:0] WORD_ELEV0 = 10'h040;
     localparam logic [9:0] WORD_ELEV16 = 10'h050;
 
     function automatic logic word_mapped(input logic [9:0] word);
-        word_mapped = (word <= WORD_LAST_PLANE) || ((word >= WORD_ELEV0) && (word <= WORD_ELEV16));
+        word_mapped = (word <= WORD_LANES) || ((word >= WORD_ELEV0) && (word <= WORD_ELEV16));
     endfunction
 
     logic        write_ready;
@@ -478,6 +481,7 @@ module axi_regs (
             WORD_DROP_COUNT: read_value = drop_count;
             WORD_VERTEX_COUNT: read_value = vertex_count;
             WORD_LAST_PLANE: read_value = {15'd0, st_header_seen, st_last_plane};
+            WORD_LANES: read_value = 32'(LANES);
             default: begin
                 if ((s_axi_araddr[11:2] >= WORD_ELEV0) && (s_axi_araddr[11:2] <= WORD_ELEV16)) begin
                     read_value = elevation_word[s_axi_araddr[6:2]];
