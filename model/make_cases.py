@@ -12,7 +12,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 BEAMS = 64
 BINS = 512
 TAIL = 2000
-LANES = 2
+LANES = 1
 PEAK_LIMIT = 200
 HEADER_DISTANCE = 200
 
@@ -306,9 +306,9 @@ def workload():
 
 def burst_school(sequence, beam):
     if 2 <= beam <= 6:
-        return 60 + 3 * sequence + (beam - 2), 380 - 2 * beam, 10500
+        return 60 + 3 * sequence + (beam - 2), 250 - 2 * beam, 10500
     if 10 <= beam <= 13:
-        return 140 - 4 * (beam - 10), 350 + sequence, 9000
+        return 140 - 4 * (beam - 10), 300 + sequence, 9000
     return None
 
 
@@ -334,10 +334,10 @@ def idle():
 
 def drop_school(sequence, beam):
     generator = random.Random(401 + beam)
-    if generator.random() < 0.45:
+    if generator.random() < 0.3:
         return None
     start = generator.randint(40, 120) + 2 * sequence
-    length = generator.randint(110, 240)
+    length = generator.randint(60, 140)
     return start, start + length, 9500
 
 
