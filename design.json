@@ -37,7 +37,7 @@
       "+test=latency +case=idle",
       "+test=chain +case=workload",
       "+test=drop +case=drop",
-      "+test=axi +case=idle",
+      "+test=axi +case=drop",
       "+test=settings +case=settings",
       "+test=restart +case=restart",
       "+test=resets +case=workload"

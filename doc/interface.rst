@@ -71,7 +71,10 @@ The ready outputs rise one axi_clk cycle after the valid inputs are sampled with
 write accepted at axi_clk edge E reaches its register in the clk domain as one pulse of one clk
 cycle and updates it at the next clk edge, E plus one clk period. bvalid rises at E. A read accepted
 at E returns the register as it stood in the clk cycle that ends at E, and rvalid rises at E. The
-address bits [1:0] are ignored. STATUS honours wstrb[0]. A counter is cleared by any write to it,
+address bits [1:0] are ignored. An access presented in the first cycle after a reset ends is
+accepted with the same latency as at any other time. A write whose handshake edge E samples
+axi_resetn high is performed even if axi_resetn falls at the next axi_clk edge, and its response is
+then dropped. A write whose handshake would fall on an edge that samples axi_resetn low is not made. STATUS honours wstrb[0]. A counter is cleared by any write to it,
 whatever wstrb holds. An APPLY write without byte 3 leaves ARM to the header's apply.
 
 Outcomes where requests meet
@@ -113,7 +116,7 @@ Address Name          Kind  Fields                                       Reset
 0x02C   VERTEX_COUNT  CLR   vertex slots sent, markers excluded          0
 0x030   LAST_PLANE    RO    [15:0] plane number of the last header,      0
                             [16] a header was seen since rst_n
-0x034   LANES         RO    [31:0] number of vertex lanes of the build    1
+0x034   LANES         RO    [31:0] number of vertex lanes of the build    LANES
 0x100   ELEV0         RW    [15:0] COS, [31:16] SIN of local beam 0      0
 ...     ...           RW    ...                                          0
 0x140   ELEV16        RW    [15:0] COS, [31:16] SIN of local beam 16     0
