@@ -78,11 +78,17 @@ module plane_buffer (
     assign write_index = {plane_set, voxel_beam[0]};
     assign write_address = {voxel_beam[3:1], voxel_range[8:3]};
 
+    // byte offsets are loop constants, because Yosys writes a computed offset as a part-select
+    // that starts below bit 0, and Verilator reads that part-select unshifted
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pack <= 64'd0;
         end else if (voxel_valid && !voxel_beam[4]) begin
-            pack[{voxel_range[2:0], 3'b000} +: 8] <= voxel;
+            for (int index = 0; index < 8; index++) begin
+                if (voxel_range[2:0] == 3'(index)) begin
+                    pack[8*index +: 8] <= voxel;
+                end
+            end
         end
     end
 
