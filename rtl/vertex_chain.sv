@@ -60,7 +60,7 @@ module vertex_chain (
     assign upstream_waiting = west_valid | ~buffer_empty;
     assign pop = credit_available & ~buffer_empty;
     assign bypass = credit_available & buffer_empty & west_valid;
-    assign local_ready = rst_n & credit_available & ~upstream_waiting;
+    assign local_ready = credit_available & ~upstream_waiting;
     assign local_take = local_ready & local_valid;
     assign commit = pop | bypass | local_take;
     assign push = west_valid & ~bypass;

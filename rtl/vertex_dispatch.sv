@@ -87,7 +87,7 @@ module vertex_dispatch #(
   logic [92:0] fifo_word;
 
   assign fifo_word = {fifo_data[95], fifo_data[91:0]};
-  assign fifo_pop = fifo_valid && rst_n && entry_count < 2'(DEPTH);
+  assign fifo_pop = fifo_valid && entry_count < 2'(DEPTH);
 
   // local word and advance enable
 
