@@ -265,8 +265,9 @@ first captured in a register at the east pin. The west pin register drives west_
 pulse for each word popped from the buffer or bypassed. An idle instance passes a word in exactly
 three cycles: the west register, the merge register and the east register.
 
-The lanes stall together, by clock gates on a shared advance enable, while the merge cannot take the
-local word.
+The lanes stall together, by clock gates on a shared advance enable, only while the local word
+register holds a word that the merge cannot take. They keep filling while upstream words hold the
+merge, so local words resume at full rate in the first cycle with no upstream word.
 
 The counter is tested at its registered value, so a credit returned in a cycle can be spent from the
 next cycle on. A commit and a returned credit in the same cycle leave the counter unchanged. A credit

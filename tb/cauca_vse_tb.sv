@@ -11,6 +11,7 @@ module cauca_vse_tb;
   localparam int PRINT_LIMIT = 40;
   localparam int BURST_GAP = 4;
   localparam int HOLD_DEPTH = 8;
+  localparam int RESUME_CYCLES = 2;
   localparam logic [63:0] SEPARATOR = '1;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -470,6 +471,9 @@ module cauca_vse_tb;
   int up_latency_max;
   int up_latency_min;
   bit up_latency_exact;
+  longint up_arrival;
+  longint local_words;
+  longint local_arrival;
 
   // chain sink
   int sink_fill;
@@ -1037,6 +1041,7 @@ module cauca_vse_tb;
         if (latency < up_latency_min) up_latency_min = latency;
         if (up_latency_exact && latency != 3) fail($sformatf("upstream word sent in cycle %0d took %0d cycles, expected 3", up_cycle[0], latency));
         up_last = word;
+        up_arrival = cycle;
         up_received++;
         void'(up_data.pop_front());
         void'(up_cycle.pop_front());
@@ -1061,6 +1066,8 @@ module cauca_vse_tb;
     end
 
     // local word
+    local_words++;
+    local_arrival = cycle;
     if (up_data.size() > 0 && up_cycle[0] <= cycle - 3)
       fail($sformatf("local word sent while the upstream word of cycle %0d waited", up_cycle[0]));
     if (!slot0[63]) fail($sformatf("local word with slot 0 invalid: %h", word));
@@ -1632,17 +1639,62 @@ module cauca_vse_tb;
     end
     source_mode = SOURCE_OFF;
     wait_playback();
+
+    // BAND.VALID set after the last header of the case, amid samples without a header, must capture nothing
+    write_ok(REG_BAND, track_band | 32'h100);
+    wait_cycles(3000);
     stream_idle_mode = 1;
     wait_cycles(50);
     drain("latency");
     exact_done("latency");
     check_credits("latency");
+    check_counters(0, 0, 0, 0, "latency, no plane captured");
     if (up_received != source_sent || source_sent == 0) fail($sformatf("%0d upstream words sent, %0d received", source_sent, up_received));
     if (stream_latency_max != 3) fail($sformatf("stream latency %0d cycles, expected 3", stream_latency_max));
     if (up_latency_max != 3 || up_latency_min != 3)
       fail($sformatf("vertex latency from %0d to %0d cycles, expected 3", up_latency_min, up_latency_max));
     $display("FIGURE stream_latency_cycles %0d", stream_latency_max);
     $display("FIGURE vertex_latency_cycles %0d", up_latency_max);
+  endtask
+
+  // the lanes fill while upstream words hold the merge, so the first pending local slot leaves right after the last of them
+  task automatic resume_check(input int plane);
+    logic [31:0] status;
+    longint words_seen;
+    longint stop;
+    longint first_local;
+    sink_random = 1'b0;
+    source_mode = SOURCE_OFF;
+    wait_until(stream_cycle(plane_header[plane]) - 300);
+    read_value(REG_STATUS, status);
+    if (!status[2]) fail("resume: STATUS.IDLE clear before the upstream stretch, so the lanes were not empty");
+
+    // stretch over the band start, so the plane entry and the first cubes wait behind upstream words
+    source_mode = SOURCE_CONTINUOUS;
+    words_seen = local_words;
+    wait_until(stream_cycle(plane_band_first[plane]) + 512);
+    read_value(REG_STATUS, status);
+    if (status[2]) fail("resume: STATUS.IDLE set at the end of the upstream stretch, so no local slot was pending");
+    source_mode = SOURCE_OFF;
+    stop = cycle;
+    if (local_words != words_seen) fail($sformatf("resume: %0d local words during a continuous upstream stretch", local_words - words_seen));
+
+    // first local word after the last upstream word
+    words_seen = local_words;
+    first_local = -1;
+    while (cycle < stop + 300 && (first_local < 0 || up_data.size() > 0)) begin
+      @(posedge tick_program);
+      if (first_local < 0 && local_words != words_seen) first_local = local_arrival;
+    end
+    if (first_local < 0 || up_data.size() > 0) begin
+      fail("resume: no local word or upstream words missing 300 cycles after the upstream stretch");
+    end else begin
+      note($sformatf("resume: upstream stretch from cycle %0d to %0d, last upstream word out in cycle %0d, first local word in cycle %0d",
+                     stream_cycle(plane_header[plane]) - 300, stop, up_arrival, first_local));
+      if (first_local - up_arrival > RESUME_CYCLES + 1)
+        fail($sformatf("resume: first local word %0d cycles after the last upstream word, expected at most %0d cycles without a word",
+                       first_local - up_arrival, RESUME_CYCLES));
+    end
   endtask
 
   task automatic run_chain();
@@ -1652,13 +1704,15 @@ module cauca_vse_tb;
     drop_begin();
     source_noise = 1'b1;
     apply_initial_config();
+    start_playback(0, stream_count);
+    resume_check(1);
     source_mode = SOURCE_STRETCHES;
     source_stretch_on = 1'b0;
     source_stretch_until = cycle + 2000;
     sink_random = 1'b1;
     sink_short_per_mille = 250;
     sink_long_per_million = 300;
-    play_case(0, stream_count);
+    wait_playback();
     source_mode = SOURCE_OFF;
     sink_random = 1'b0;
     sink_stall_left = 0;
@@ -1944,9 +1998,21 @@ module cauca_vse_tb;
     reads = 0;
     for (int k = 0; k < stream_planes; k++) begin
       if (plane_header[k] + 16000 < stream_count) begin
+
+        // BAND.VALID cleared inside the band of the second plane, which stays captured because BAND is sampled at its header
+        if (k == 1) begin
+          wait_until(stream_cycle(plane_band_first[k]) + 2000);
+          write_ok(REG_BAND, track_band & ~32'h100);
+        end
+
         wait_until(stream_cycle(plane_header[k]) + 16000);
         check_tracked_registers($sformatf("settings, middle of plane %0d", plane_number[k]));
         reads++;
+
+        if (k == 1) begin
+          wait_until(stream_cycle(plane_band_last[k]) + 1000);
+          write_ok(REG_BAND, track_band | 32'h100);
+        end
       end
     end
     if (reads < 4) fail("settings: fewer than four planes to read the registers in");
@@ -1978,6 +2044,7 @@ module cauca_vse_tb;
     longint release_cycle;
     longint words_before;
     int reset_index;
+    logic [31:0] status;
     start_common();
     if (control_count == 0 || control_mem[0][7:0] != 8'h01) begin
       fail("the restart run needs a case with a rst_n event");
@@ -1996,6 +2063,13 @@ module cauca_vse_tb;
     release_cycle = reset_cycle + 4;
     sink_hold_from[0] = release_cycle;
     sink_hold_until[0] = release_cycle + 100;
+
+    // the sink stalls before the reset, so rst_n meets a held local word and a busy back end
+    sink_hold_from[1] = reset_cycle - 400;
+    sink_hold_until[1] = reset_cycle;
+    wait_until(reset_cycle - 60);
+    read_value(REG_STATUS, status);
+    if (status[2]) fail("restart: STATUS.IDLE set just before rst_n, so the reset met an empty back end");
     wait_until(reset_cycle - 4);
     source_mode = SOURCE_OFF;
     wait_until(reset_cycle + 1);
@@ -2315,6 +2389,9 @@ module cauca_vse_tb;
     up_latency_max = 0;
     up_latency_min = 1 << 30;
     up_latency_exact = 1'b0;
+    up_arrival = -1;
+    local_words = 0;
+    local_arrival = -1;
     sink_fill = 0;
     sink_credit_pending = 1'b0;
     sink_random = 1'b0;
