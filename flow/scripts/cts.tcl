@@ -1,0 +1,125 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 3_place.odb
+set block [ord::get_db_block]
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# the SRAM column's east edge and the band's height, from the placed macros and chain pins
+set core [$block getCoreArea]
+set column_east 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] == [$core xMin]} {
+    set column_east [expr {max($column_east, [$box xMax])}]
+  }
+}
+set band_low 1e12
+set band_high 0
+foreach bterm [$block getBTerms] {
+  if {[string match west_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set band_low [expr {min($band_low, [$box yMin])}]
+    set band_high [expr {max($band_high, [$box yMax])}]
+  }
+}
+set trunk_x [expr {$column_east + [um [expr {$macro_halo + 5.0}]]}]
+set root_y [expr {($band_low + $band_high) / 2}]
+
+# clk trunk: from the pin at the middle of the south edge up the column boundary to a root at
+# band level, one buffer about every 250 um, on double width and spacing. Each buffer goes in
+# on the port's net, so the trunk grows from the root down to the pin.
+create_ndr -name clock_trunk -spacing {Metal3:Metal5 *2} -width {Metal3:Metal5 *2}
+set stages [expr {max(1, int(ceil(double($root_y) / [um 250.0])))}]
+set trunk_nets {}
+for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
+  set y [expr {$root_y * ($index + 1) / $stages}]
+  set name [expr {$index == $stages - 1 ? "clk_root" : "clk_trunk_$index"}]
+  set buffer [insert_buffer -net clk -buffer_cell sg13g2_buf_16 -buffer_name $name -net_name $name \
+    -location [list [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns $y]]]
+  set trunk_buffer [$block findInst [get_full_name $buffer]]
+
+  # the tree builder takes a net driven by one of its own buffer cells as built, unless the
+  # buffer came with the netlist
+  $trunk_buffer setSourceType NETLIST
+  set net [[$trunk_buffer findITerm X] getNet]
+  $net rename $name
+  assign_ndr -ndr clock_trunk -net $name
+  lappend trunk_nets $name
+}
+puts "cts: trunk of $stages buffers on [join [lreverse $trunk_nets]], root at [format %.1f [ord::dbu_to_microns $trunk_x]] [format %.1f [ord::dbu_to_microns $root_y]]"
+
+# the tree is built below the root, below each gate and on axi_clk from its pin; the named
+# nets keep the trunk as placed.
+set tree_nets [list clk_root [[[$block findBTerm axi_clk] getNet] getName]]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 300 -obstruction_aware -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# port budgets follow the tree, so the constraints are read again before timing repair
+set ::clock_tree_built 1
+read_constraints $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# skew: in rounds, a buffer goes in ahead of the early sinks of each leaf net until every clk
+# sink arrives within 0.45 ns of the latest one at the slow corner; timing repair and
+# legalization afterwards have moved the spread by up to 0.15 ns.
+set window 0.45
+set balance_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set entries [dict get [sink_latencies] clk slow]
+  set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+  set early {}
+  foreach entry $entries {
+    lassign $entry latency pin
+    if {$latency < $latest - $window} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pins} $early {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getBBox]
+    # without explicit names insert_buffer -load_pins crashes
+    insert_buffer -net $net -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_cell sg13g2_buf_4 \
+      -buffer_name clk_balance_$balance_buffers -net_name clk_balance_$balance_buffers \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    incr balance_buffers
+  }
+}
+puts "cts: $balance_buffers buffers balance early sinks"
+
+# the tree builder can leave a top net over the fanout limit of 8 (axi_clk's); its loads then
+# get buffers of their own.
+set split_buffers 0
+foreach net [clock_nets] {
+  incr split_buffers [fanout_tree $net sg13g2_buf_8 8 clk_split_[[sta::sta_to_db_net $net] getId]]
+}
+puts "cts: $split_buffers buffers split clock nets over the fanout limit"
+
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+require_supplies
+keep_clock_gates
+
+report_stage 4_cts -placement
+save_stage 4_cts
+
+source [file dirname [info script]]/clock_report.tcl

@@ -1,0 +1,200 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 2_3_pdn.odb
+require_supplies
+check_macros
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# free places in each row, as sorted lists of occupied site ranges, for the registers that the
+# flow puts at their pins before global placement.
+set site_dbu [ord::microns_to_dbu 0.48]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {[dict exists $rows $y]} {
+    dict set rows $y low [expr {min([dict get $rows $y low], [$box xMin])}]
+    dict set rows $y high [expr {max([dict get $rows $y high], [$box xMax])}]
+    dict set rows $y gaps [linsert [dict get $rows $y gaps] end [list [$box xMin] [$box xMax]]]
+  } else {
+    dict set rows $y [dict create low [$box xMin] high [$box xMax] orient [$row getOrient] used {} gaps [list [list [$box xMin] [$box xMax]]]]
+  }
+}
+set row_ys [lsort -integer [dict keys $rows]]
+
+proc row_free {y x width} {
+  set inside 0
+  foreach range [dict get $::rows $y gaps] {
+    lassign $range start end
+    if {$x >= $start && $x + $width <= $end} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach range [dict get $::rows $y used] {
+    lassign $range start end
+    if {$x < $end && $start < $x + $width} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# puts inst on the free site nearest (x, y), searching rows outwards in the direction given
+# (1 up, -1 down, 0 both) and at most reach um along each row.
+proc place_near {inst x y direction reach} {
+  set width [[$inst getMaster] getWidth]
+  set step $::site_dbu
+  set ranked {}
+  foreach row_y $::row_ys {
+    set offset [expr {$row_y - $y}]
+    if {($direction > 0 && $offset < -[ord::microns_to_dbu 3.78]) || ($direction < 0 && $offset > 0)} {
+      continue
+    }
+    lappend ranked [list [expr {abs($offset)}] $row_y]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set row_y [lindex $entry 1]
+    set low [dict get $::rows $row_y low]
+    set start [expr {$low + (($x - $width / 2 - $low) / $step) * $step}]
+    for {set shift 0} {$shift <= [ord::microns_to_dbu $reach]} {incr shift $step} {
+      foreach candidate [list [expr {$start - $shift}] [expr {$start + $shift}]] {
+        if {[row_free $row_y $candidate $width]} {
+          dict with ::rows $row_y {
+            lappend used [list $candidate [expr {$candidate + $width}]]
+          }
+          $inst setOrient [dict get $::rows $row_y orient]
+          $inst setLocation $candidate $row_y
+          $inst setPlacementStatus FIRM
+          return
+        }
+      }
+    }
+  }
+  error "no place for [$inst getName] near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+# chain and stream registers at their pins, with the gates between (an input passes its
+# synchronous reset gating on the way in).
+proc forward_cells {net} {
+  set gates {}
+  set registers {}
+  set front [list $net]
+  for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend registers $inst
+          }
+        } elseif {![[$inst getMaster] isBlock]} {
+          lappend gates $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $gates $registers]
+}
+
+proc pin_cells {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    return [forward_cells $net]
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return [list {} $registers]
+}
+
+set pin_registers 0
+set unregistered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match west_* $name] && ![string match east_* $name]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  lassign [pin_cells $bterm] gates registers
+  if {![llength $registers]} {
+    lappend unregistered $name
+    continue
+  }
+  foreach inst [concat $gates $registers] {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      place_near $inst [$box xCenter] [$box yCenter] 0 80
+      incr pin_registers [is_register $inst]
+    }
+  }
+}
+puts "place: $pin_registers registers put at chain and stream pins"
+if {[llength $unregistered]} {
+  error "ports without a register at the pin: $unregistered"
+}
+
+# SRAM output registers at the SRAM pin edge, in the channel that the pins face
+set sram_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set mbox [$macro getBBox]
+  set halo [ord::microns_to_dbu $macro_halo]
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set facing_up [expr {[$pin_box yMin] > ([$mbox yMin] + [$mbox yMax]) / 2}]
+    set y [expr {$facing_up ? [$mbox yMax] + $halo : [$mbox yMin] - $halo - [ord::microns_to_dbu 3.78]}]
+    lassign [forward_cells [$iterm getNet]] gates registers
+    foreach inst [concat $gates $registers] {
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        place_near $inst $pin_x $y [expr {$facing_up ? 1 : -1}] 40
+        incr sram_registers [is_register $inst]
+      }
+    }
+  }
+}
+puts "place: $sram_registers registers put at SRAM outputs"
+
+# timing-driven placement stays off: the chains are stitched only after this step.
+global_placement -density 0.60 -routability_driven
+
+# the cells put at pins move again only to legalize, after the resizer has changed their size.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+source [file dirname [info script]]/scan_stitch.tcl
+require_constrained
+
+keep_clock_gates
+report_stage 3_1_place_gp -placement
+save_stage 3_1_place_gp

@@ -1,0 +1,81 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 3_1_place_gp.odb
+set block [ord::get_db_block]
+
+# leaf-level clock gates: each gate is copied beside every group of up to 8 of its registers
+# within 100 um, so that the tree balances the gates together with the free registers.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set entries {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set index 0
+  foreach group [split_groups $entries 8 100] {
+    if {$index == 0} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+      [$copy findITerm GCLK] connect $net
+      incr gate_copies
+    }
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry sink_x sink_y iterm
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      if {$copy ne $gate} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "resize: $gate_copies clock gate copies at leaf level"
+
+estimate_parasitics -placement
+
+# a buffer at every port
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# the resizer strings weak buffers along the reset and scan enable nets (over 1 ns a stage at
+# the slow corner), so nets of more than 32 loads get a tree by location first.
+set clock_ids {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_ids [$net getId] 1
+}
+set tree_buffers 0
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "SIGNAL" && ![dict exists $clock_ids [$db_net getId]] && [llength [net_loads $net]] > 32} {
+    incr tree_buffers [fanout_tree $net sg13g2_buf_4 8 fanout_[$db_net getId]]
+  }
+}
+puts "resize: $tree_buffers buffers in fanout trees"
+
+# slew, capacitance, fanout and long wires
+repair_design -match_cell_footprint
+global_connect
+require_supplies
+
+keep_clock_gates
+report_stage 3_2_place_resized -placement
+save_stage 3_2_place_resized
