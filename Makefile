@@ -18,7 +18,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb
