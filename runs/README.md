@@ -11,6 +11,8 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | trial, detailed placement | e712f09 | 3_place | 37,429 | 48.9% | -5.32 | - | -0.59 / -0.48 | not run | not run | - |
 | 2026-12-25 | trial, clock tree | e712f09 | 4_cts | 41,521 | 53.0% | -0.920 | -26.1 | +0.035 / +0.025 | not run | not run | 729,200 |
 
+The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
+
 Records:
 
 - [2026-12-24_synthesis_lanes.rst](2026-12-24_synthesis_lanes.rst): first synthesis and the lane count
