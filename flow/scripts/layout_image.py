@@ -1,4 +1,3 @@
-# klayout -zz -r flow/scripts/layout_image.py -rd def=DEF -rd lefs=LEF,LEF,... -rd png=OUT
 import pya
 
 options = pya.LoadLayoutOptions()
