@@ -51,4 +51,21 @@ these, 3,081 are fanout-tree buffers for rst_n and scan_en and 552 are leaf copi
 clock gates. The hold margin of 0.3 ns built into every chain port puts about 1.3 ns of delay cells on
 each chain input at the slow corner, which leaves the inside input path at 1.74 ns of its 3.3 ns.
 
-Not run: global and detailed routing, extraction, sign-off timing, power and drop.
+A trial global route of the clock-tree database (a scratch script, Metal2 to Metal5, layer
+adjustments 0.65, 0.5, 0.15 and 0.15) ended with congestion after its extra iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          203414         68655           33.75%             0 /  1 /  2
+    Metal3          364365        115959           31.82%             1 /  0 /  6
+    Metal4          498887         88844           17.81%             0 /  2 /  8
+    Metal5          585655        108628           18.55%             2 /  0 / 28
+    Total          1652321        382086           23.12%             3 /  3 / 44
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Average use is low, and the overflow sits in a strip along the south edge of the logic column, between
+y = 0 and 175 um, where the AXI slave, its 17-entry elevation table and read multiplexer meet the south
+pins. The router also dropped the double-width rule from some clock nets there. The next run spreads
+that logic, for example with a soft blockage along the south edge or a lower density there, and is
+judged again at global route before detailed routing.
+
+Not run: detailed routing, extraction, sign-off timing, power and drop.
