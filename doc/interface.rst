@@ -43,7 +43,8 @@ Stream
 ~~~~~~
 
 The stream is never stalled. east_st_* equals west_st_* of three cycles earlier in every field and
-every cycle, and all three are zero during rst_n and for three cycles after it.
+every cycle. All three are zero from the second clk edge that samples rst_n low to the end of the
+third cycle after the reset ends, as the specification gives under Clocks, resets and modes.
 
 Vertex chain
 ~~~~~~~~~~~~
@@ -70,9 +71,10 @@ register.
 The ready outputs rise one axi_clk cycle after the valid inputs are sampled with the slave idle. A
 write accepted at axi_clk edge E reaches its register in the clk domain as one pulse of one clk
 cycle and updates it at the next clk edge, E plus one clk period. bvalid rises at E. A read accepted
-at E returns the register as it stood in the clk cycle that ends at E, and rvalid rises at E. The
-address bits [1:0] are ignored. An access presented in the first cycle after a reset ends is
-accepted with the same latency as at any other time. A write whose handshake edge E samples
+at E has its address registered at E and decoded in the next axi_clk cycle. It returns the register
+as it stood in the clk cycle that ends at the next axi_clk edge, E plus two clk periods, and rvalid
+rises at that edge. The address bits [1:0] are ignored. An access presented in the first cycle after
+a reset ends is accepted with the same latency as at any other time. A write whose handshake edge E samples
 axi_resetn high is performed even if axi_resetn falls at the next axi_clk edge, and its response is
 then dropped. A write whose handshake would fall on an edge that samples axi_resetn low is not made. STATUS honours wstrb[0]. A counter is cleared by any write to it,
 whatever wstrb holds. An APPLY write without byte 3 leaves ARM to the header's apply.

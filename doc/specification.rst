@@ -60,8 +60,9 @@ Stream tap
 
 The west register samples every stream word. A second register and the east register follow, so a
 word present on the west pins in cycle t is on the east pins in cycle t+3. The three registers copy
-every field in every cycle, valid or not. They are cleared by rst_n, so east_st_valid is low during
-reset.
+every field in every cycle, valid or not. The west register is cleared by rst_n and the other two
+by the core reset, so east_st_valid is low from the second clk edge that samples rst_n low (see
+Clocks, resets and modes).
 
 The tap decodes the word leaving the west register. Header index 0 latches the azimuth sine, index 1
 the azimuth cosine and index 2 the plane number. At header index 2 the tap also does the following,
@@ -306,19 +307,42 @@ as synchronous paths with one clk period over that window, and no synchronizer i
 Both resets are synchronous and active low.
 
 * rst_n resets every register of the core, the stream and chain registers included, and holds the
-  AXI ready outputs low. From the first clk edge that samples it low until it is released,
-  east_st_valid, east_vx_valid and west_vx_credit are low and east_vx_credit is ignored. The AXI
-  ready outputs are low in every axi_clk cycle that starts at an edge sampling rst_n low. A handshake
-  made at an edge that samples rst_n low is still answered with OKAY, and its write is lost. An AXI
-  response already due is still given. rst_n must be held low for at least 4 clk cycles, so that
-  every clock gate opens and at least two axi_clk edges see it.
+  AXI ready outputs low. It is registered once at the top without a reset of its own, and this core
+  reset, one clk cycle later than rst_n, drives every register and every clock gate enable of the clk
+  domain. Only the registers at ports that must take a transfer in the first cycle after rst_n rises
+  use rst_n itself: the west stream register, the west chain register, the west_vx_credit register
+  and the AXI ready logic. Such a word is loaded at the edge that also releases the core reset, so the
+  next stage is out of reset when the word reaches it.
 * axi_resetn resets the AXI slave's handshake state alone. An access in flight is discarded without a
   response, and a write whose data has not yet been handed to the clk domain is not performed. The
   configuration, the counters and the data path are not affected. axi_resetn must be held low for at
   least 2 axi_clk cycles.
 
-Every clock gate is opened while its domain's reset is asserted, so that the synchronous reset reaches
-the registers behind it. An access presented in the first cycle after a reset ends is accepted.
+The port behaviour around rst_n is given below. Edge F is the first clk edge that samples rst_n low
+and edge R the first that samples it high again, and cycle F is the clk cycle that starts at edge F.
+Cycle R-1 is therefore the first cycle after the reset ends.
+
+================ ===================================================================================
+Port             Behaviour around rst_n
+================ ===================================================================================
+east_st_*        the west word of cycle F-3 in cycle F, zero from cycle F+1 to cycle R+1
+east_vx_valid    may still carry the merge register's word in cycle F, which the downstream
+                 instance, also in reset, drops, and is low from cycle F+1 to cycle R+1
+west_vx_credit   low from cycle F to cycle R
+east_vx_credit   a pulse in cycle R-1 or earlier is not counted after the reset
+west_st_*        a word in cycle R-1 is taken and reaches the east pins in cycle R+2
+west_vx_*        a word in cycle R-1 is taken and reaches the east pins in cycle R+2
+AXI ready        low in every axi_clk cycle that starts at an edge sampling rst_n low
+================ ===================================================================================
+
+A handshake made at an edge that samples rst_n low is still answered with OKAY, and its write is
+lost. An AXI response already due is still given. rst_n must be held low for at least 4 clk cycles,
+so that at least two axi_clk edges see it. The core reset is then low for as many clk edges, one
+cycle later.
+
+Every clock gate is opened while the reset of its registers is asserted, so that the synchronous
+reset reaches the registers behind it. An access presented in the first cycle after a reset ends is
+accepted.
 
 The modes are func and shift. Shift clocks clk and axi_clk at 40 ns with scan_en at 1. Full scan
 uses eight chains, scan_in[i] to scan_out[i]. No chain mixes the two clocks, and the axi_clk chain

@@ -4,6 +4,7 @@ module axi_regs #(
     input  logic         clk,
     input  logic         axi_clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         axi_resetn,
     input  logic         scan_en,
 
@@ -93,12 +94,15 @@ module axi_regs #(
     logic        write_presented;
     logic        write_accept;
     logic        read_accept;
+    logic        read_pending;
     logic        write_group_clock;
-    logic        read_group_clock;
+    logic        read_address_clock;
+    logic        read_data_clock;
     logic [9:0]  write_address;
     logic [31:0] write_data;
     logic [3:0]  write_strobe;
     logic        write_error;
+    logic [9:0]  read_address;
     logic [31:0] read_data;
     logic        read_error;
     logic [31:0] read_value;
@@ -136,26 +140,29 @@ module axi_regs #(
     logic [31:0] elevation_word [ELEVATION_ENTRIES];
 
     // handshake
-    assign slave_idle = ~(write_ready | read_ready | write_response_valid | read_response_valid);
+    assign slave_idle = ~(write_ready | read_ready | read_pending | write_response_valid | read_response_valid);
     assign write_presented = s_axi_awvalid & s_axi_wvalid;
     assign write_accept = write_ready & write_presented;
     assign read_accept = read_ready & s_axi_arvalid;
 
-    // rst_n is seen only at axi_clk edges. A handshake completed at the edge that first sees it low
-    // is still answered, and its register update then falls in the reset and is lost.
+    // rst_n is seen only at axi_clk edges, and the ready outputs take it from the port so that an
+    // access of the first cycle after the reset is accepted. A handshake completed at the edge that
+    // first sees it low is still answered, and its register update then falls in the reset and is lost.
     always_ff @(posedge axi_clk) begin
         if (!axi_resetn) begin
             write_ready <= 1'b0;
             read_ready <= 1'b0;
+            read_pending <= 1'b0;
             write_response_valid <= 1'b0;
             read_response_valid <= 1'b0;
             write_request <= 1'b0;
         end
         else begin
-            write_ready <= slave_idle & write_presented & rst_n;
-            read_ready <= slave_idle & ~write_presented & s_axi_arvalid & rst_n;
+            write_ready <= slave_idle & write_presented & port_rst_n;
+            read_ready <= slave_idle & ~write_presented & s_axi_arvalid & port_rst_n;
+            read_pending <= read_accept;
             write_response_valid <= write_accept | (write_response_valid & ~s_axi_bready);
-            read_response_valid <= read_accept | (read_response_valid & ~s_axi_rready);
+            read_response_valid <= read_pending | (read_response_valid & ~s_axi_rready);
             write_request <= write_accept;
         end
     end
@@ -183,22 +190,40 @@ module axi_regs #(
         end
     end
 
-    // read sample
-    clock_gate u_gate_read (
+    // read address
+    clock_gate u_gate_read_address (
         .clk(axi_clk),
         .enable(read_accept | ~axi_resetn),
         .scan_en(scan_en),
-        .gclk(read_group_clock)
+        .gclk(read_address_clock)
     );
 
-    always_ff @(posedge read_group_clock) begin
+    always_ff @(posedge read_address_clock) begin
+        if (!axi_resetn) begin
+            read_address <= 10'd0;
+        end
+        else begin
+            read_address <= s_axi_araddr[11:2];
+        end
+    end
+
+    // read sample
+    // the registers are sampled one axi_clk cycle after the handshake, from the stored address
+    clock_gate u_gate_read_data (
+        .clk(axi_clk),
+        .enable(read_pending | ~axi_resetn),
+        .scan_en(scan_en),
+        .gclk(read_data_clock)
+    );
+
+    always_ff @(posedge read_data_clock) begin
         if (!axi_resetn) begin
             read_data <= 32'd0;
             read_error <= 1'b0;
         end
         else begin
             read_data <= read_value;
-            read_error <= ~word_mapped(s_axi_araddr[11:2]);
+            read_error <= ~word_mapped(read_address);
         end
     end
 
@@ -262,7 +287,7 @@ module axi_regs #(
     end
 
     // band
-    // gated registers take their reset through the data path while rst_n holds the gate open
+    // gated registers take their reset through the data path while the reset holds the gate open
     clock_gate u_gate_band_low (
         .clk(clk),
         .enable(write_band[0] | ~rst_n),
@@ -464,10 +489,9 @@ module axi_regs #(
     end
 
     // read mux
-    // araddr is decoded straight from the port because the slave samples it at the handshake edge
     always_comb begin
         read_value = 32'd0;
-        case (s_axi_araddr[11:2])
+        case (read_address)
             WORD_ID: read_value = IDENTIFIER;
             WORD_BAND: read_value = {23'd0, cfg_band_valid, 6'd0, cfg_band};
             WORD_APPLY: read_value = {cfg_apply_arm, 15'd0, cfg_apply_plane};
@@ -483,8 +507,8 @@ module axi_regs #(
             WORD_LAST_PLANE: read_value = {15'd0, st_header_seen, st_last_plane};
             WORD_LANES: read_value = 32'(LANES);
             default: begin
-                if ((s_axi_araddr[11:2] >= WORD_ELEV0) && (s_axi_araddr[11:2] <= WORD_ELEV16)) begin
-                    read_value = elevation_word[s_axi_araddr[6:2]];
+                if ((read_address >= WORD_ELEV0) && (read_address <= WORD_ELEV16)) begin
+                    read_value = elevation_word[read_address[4:0]];
                 end
             end
         endcase

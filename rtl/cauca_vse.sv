@@ -130,12 +130,22 @@ module cauca_vse #(
     logic [127:0] local_data;
     logic         local_ready;
 
+    logic         core_rst_n;
+
     assign scan_out = 8'd0;
+
+    // core reset
+    // rst_n is registered once so that its fanout starts at a clk edge. The port registers that must
+    // take a transfer in the first cycle after the reset keep rst_n itself.
+    always_ff @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
 
     // front end
     stream_tap u_stream_tap (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
+        .port_rst_n(rst_n),
         .west_st_valid(west_st_valid),
         .west_st_mag(west_st_mag),
         .west_st_side(west_st_side),
@@ -171,7 +181,7 @@ module cauca_vse #(
 
     return_detector u_return_detector (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .act_high(st_act_high),
         .act_low(st_act_low),
         .act_shift(st_act_shift),
@@ -187,7 +197,7 @@ module cauca_vse #(
 
     plane_buffer u_plane_buffer (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .plane_set(plane_set),
         .plane_cubes(plane_cubes),
@@ -207,7 +217,7 @@ module cauca_vse #(
 
     seam_buffer u_seam_buffer (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .plane_set(plane_set),
         .plane_cubes(plane_cubes),
@@ -224,7 +234,7 @@ module cauca_vse #(
     // the plane number of the open plane is the last header's
     cube_classifier u_cube_classifier (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .plane_cubes(plane_cubes),
         .plane_iso(plane_iso),
         .plane_number(st_last_plane),
@@ -251,7 +261,7 @@ module cauca_vse #(
 
     cube_fifo u_cube_fifo (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .push(push),
         .push_data(push_data),
@@ -267,7 +277,7 @@ module cauca_vse #(
         .LANES(LANES)
     ) u_vertex_dispatch (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .fifo_valid(fifo_valid),
         .fifo_data(fifo_data),
@@ -301,7 +311,7 @@ module cauca_vse #(
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
         vertex_lane u_vertex_lane (
             .clk(clk),
-            .rst_n(rst_n),
+            .rst_n(core_rst_n),
             .scan_en(scan_en),
             .advance(advance),
             .cfg_elev(cfg_elev),
@@ -328,7 +338,8 @@ module cauca_vse #(
 
     vertex_chain u_vertex_chain (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
+        .port_rst_n(rst_n),
         .scan_en(scan_en),
         .west_vx_valid(west_vx_valid),
         .west_vx_data(west_vx_data),
@@ -347,7 +358,8 @@ module cauca_vse #(
     ) u_axi_regs (
         .clk(clk),
         .axi_clk(axi_clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
+        .port_rst_n(rst_n),
         .axi_resetn(axi_resetn),
         .scan_en(scan_en),
         .s_axi_awaddr(s_axi_awaddr),

@@ -1,6 +1,7 @@
 module stream_tap (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
 
     input  logic        west_st_valid,
     input  logic [15:0] west_st_mag,
@@ -67,11 +68,21 @@ module stream_tap (
     logic        marker;
 
     // pass-through
+    // the west register takes the port reset, so a word of the first cycle after rst_n is kept
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             west_valid <= 1'b0;
             west_mag <= 16'd0;
             west_side <= 8'd0;
+        end else begin
+            west_valid <= west_st_valid;
+            west_mag <= west_st_mag;
+            west_side <= west_st_side;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             middle_valid <= 1'b0;
             middle_mag <= 16'd0;
             middle_side <= 8'd0;
@@ -79,9 +90,6 @@ module stream_tap (
             east_st_mag <= 16'd0;
             east_st_side <= 8'd0;
         end else begin
-            west_valid <= west_st_valid;
-            west_mag <= west_st_mag;
-            west_side <= west_st_side;
             middle_valid <= west_valid;
             middle_mag <= west_mag;
             middle_side <= west_side;

@@ -1,6 +1,7 @@
 module vertex_chain (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     input  logic         west_vx_valid,
@@ -43,8 +44,9 @@ module vertex_chain (
     logic [127:0] committed_data;
 
     // west pin register
+    // the west registers take the port reset, so a word of the first cycle after rst_n is kept
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             west_valid <= 1'b0;
             west_data <= 128'd0;
         end
@@ -140,8 +142,9 @@ module vertex_chain (
     end
 
     // west credit pin register
+    // the port reset holds west_vx_credit low from the first edge that sees rst_n low
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             west_vx_credit <= 1'b0;
         end
         else begin
