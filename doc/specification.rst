@@ -355,17 +355,17 @@ Floorplan and clock structure
 
 The outline is a rectangle with height 1.3 times width at 53% utilization, where utilization is
 standard-cell area without fill plus SRAM area, over the core area. The flow derives it from the
-synthesized netlist, and the trial run on this RTL gives these figures.
+synthesized netlist, and the trial run on this RTL (commit adcd302) gives these figures.
 
 ================================================ ==================
 Item                                             Value
 ================================================ ==================
-synthesized cell area, ABC buffers removed       454,680 um2
-scan flip-flops, growth over plain flip-flops    64,128 um2
+synthesized cell area, ABC buffers removed       458,455 um2
+scan flip-flops, growth over plain flip-flops    64,302 um2
 growth to the trial clock tree, measured         40%
 SRAM area, eight macros                          977,691 um2
-core                                             1569.12 x 2052.54 um (3269 sites x 543 rows)
-die                                              1599.84 x 2082.78 um (height/width 1.302)
+core                                             1571.52 x 2056.32 um (3274 sites x 544 rows)
+die                                              1602.24 x 2086.56 um (height/width 1.302)
 margins                                          15.36 um west and east, 15.12 um south and north
 ================================================ ==================
 
@@ -374,13 +374,13 @@ The outline is fixed at RTL freeze from the routed run. Until then it follows th
 Every SRAM has its pins on its bottom edge, so R0 faces them south and MX north. The SRAMs stand in
 one column against the west core edge, with 10 um keep-outs. From north to south it holds pb0 (R0)
 and pb1 (MX) around a channel, pb2 (R0) and pb3 (MX) around a second, then the band, then fq0 (R0)
-and fq1 (MX) around a third channel and fq2 (R0) over a fourth. The channels are 126.85 um high and
+and fq1 (MX) around a third channel and fq2 (R0) over a fourth. The channels are 127.41 um high and
 the band 350.65 um, which keeps the plan's ratio of 80 to 220 in the height the core leaves. The band
 holds no SRAM and carries every west and east pin. The seam SRAM stands north of the band in the
 logic column with its pins facing the band. The logic column lies east of the SRAM column, whose
 boundary with its keep-out is at x = 809.84 um.
 
-West and east pins are on Metal3 at a pitch of 1.26 um (three tracks), from y = 767.34 um. Each east
+West and east pins are on Metal3 at a pitch of 1.26 um (three tracks), from y = 771.12 um. Each east
 pin has the offset, layer and width of its west partner, in the order vx_credit, vx_valid,
 vx_data[0:127], st_valid, st_side[0:7] and st_mag[0:15] from south to north. Clocks, resets, AXI4-Lite
 and scan pins are on the south edge on Metal4 at a pitch of 3.84 um, with clk first at x = 809.76 um,

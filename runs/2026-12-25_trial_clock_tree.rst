@@ -68,4 +68,31 @@ pins. The router also dropped the double-width rule from some clock nets there. 
 that logic, for example with a soft blockage along the south edge or a lower density there, and is
 judged again at global route before detailed routing.
 
+Both fixes went in (commit adcd302), and the flow was run again from synthesis on four threads:
+
+============================== ================ ================
+Figure                         Trial 1, e712f09 Trial 2, adcd302
+============================== ================ ================
+cells after the tree           41,521           41,658
+utilization                    53.0%            53.0%
+worst setup slack, slow        -0.920 ns        -0.902 ns
+total negative slack, slow     -26.1 ns         -4.52 ns
+worst hold slack, slow / fast  +0.035 / +0.025  +0.133 / +0.022 ns
+clk insertion / skew, slow     2.220 / 0.478 ns 2.222 / 0.453 ns
+============================== ================ ================
+
+The AXI and reset paths now meet (rst_n to s_axi_arready has +0.004 ns). The worst path is inside the
+lane, from the stage-2 beam register through the elevation-table select into the stage-3 trig
+difference::
+
+    Startpoint: gen_lane[0].u_vertex_lane.s2_beam[1]$_SDFF_PN0_
+    Endpoint: gen_lane[0].u_vertex_lane.s3_second_delta[15]$_SDFF_PN0_
+       0.784    3.805 v _45930_/Y (sg13g2_nand2_1)
+       1.371    5.176 ^ _46004_/Y (sg13g2_inv_1)
+               -0.902   slack (VIOLATED)
+
+The select decode is driven by single-strength cells into the 17-entry, 32-bit multiplexer, whose
+table sits in the AXI block at the south edge. The next fix decodes the beam one stage earlier, so the
+table select starts from a registered one-hot word. The target of -0.43 ns is not reached yet.
+
 Not run: detailed routing, extraction, sign-off timing, power and drop.

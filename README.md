@@ -9,24 +9,27 @@ lane and an AXI4-Lite register block.
 
 ![placed macro](runs/layout.png)
 
-The design is not signed off. The table gives each target with the figure measured so far.
+The design is not signed off. It is placed with a trial clock tree and not yet routed, and the open
+items stand in signoff/pending. The placed count is a third above the planned 31,000 cells even at
+one lane, the lower of the two lane counts the plan allows. The table gives each target with the
+figure measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function: self-checking bench, nine runs | every run passes | 9 of 9 pass | sign-off bench, 68d37c0 |
-| Sustained stream rate (bench_sample_rate_pct) | at least 100 | 100 | sign-off bench, 68d37c0 |
-| Vertex rate per lane in a burst (bench_vertex_rate_pct) | at least 100 | 100 | sign-off bench, 68d37c0 |
-| Stream pass-through (bench_stream_latency_cycles) | at most 3 | 3 | sign-off bench, 68d37c0 |
-| Idle vertex pass-through (bench_vertex_latency_cycles) | at most 3 | 3 | sign-off bench, 68d37c0 |
-| Line and branch coverage | at least 90% | 99.5% lines, 99.3% branches | sign-off coverage, 68d37c0 |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | sign-off mutants, 68d37c0 |
+| Function: self-checking bench, nine runs | every run passes | 9 of 9 pass | sign-off bench, adcd302 |
+| Sustained stream rate (bench_sample_rate_pct) | at least 100 | 100 | sign-off bench, adcd302 |
+| Vertex rate per lane in a burst (bench_vertex_rate_pct) | at least 100 | 100 | sign-off bench, adcd302 |
+| Stream pass-through (bench_stream_latency_cycles) | at most 3 | 3 | sign-off bench, adcd302 |
+| Idle vertex pass-through (bench_vertex_latency_cycles) | at most 3 | 3 | sign-off bench, adcd302 |
+| Line and branch coverage | at least 90% | 99.5% lines, 99.3% branches | sign-off coverage, adcd302 |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | sign-off mutants, adcd302 |
 | Vertex lanes | 1 or 2 | 1 | runs/2026-12-24_synthesis_lanes.rst, 8629d89 |
-| Placed cells | about 31,000, at most 62,000 | 41,521 after the trial tree | trial clock tree, e712f09 |
-| Utilization | 53% | 53.0% after the trial tree | trial clock tree, e712f09 |
-| Setup at 115 MHz, slow corner | no negative slack | -0.920 ns (estimated parasitics) | trial clock tree, e712f09 |
-| Hold, slow and fast corners | no negative slack | +0.035 and +0.025 ns (estimated parasitics) | trial clock tree, e712f09 |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.220 ns | trial clock tree, e712f09 |
-| Clock skew, slow corner | at most 0.6 ns | 0.478 ns | trial clock tree, e712f09 |
+| Placed cells | about 31,000, at most 62,000 | 41,658 after the trial tree | trial 2 clock tree, adcd302 |
+| Utilization | 53% | 53.0% after the trial tree | trial 2 clock tree, adcd302 |
+| Setup at 115 MHz, slow corner | no negative slack | -0.902 ns, TNS -4.52 ns (estimated parasitics) | trial 2 clock tree, adcd302 |
+| Hold, slow and fast corners | no negative slack | +0.133 and +0.022 ns (estimated parasitics) | trial 2 clock tree, adcd302 |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.222 ns | trial 2 clock tree, adcd302 |
+| Clock skew, slow corner | at most 0.6 ns | 0.453 ns | trial 2 clock tree, adcd302 |
 | Pin mirror, pin sides, macro orientation | east mirrors west; north free | passes on the placed database | flow check-floorplan, e712f09 |
 | Chain protocol models | no error or deadlock | both pass | make model, e47b98c |
 | Static IR drop | at most 3% per rail | not run | - |
