@@ -131,6 +131,21 @@ module vertex_lane (
   assign step4 = divide_step(step5[7:0], s1_divisor);
   assign step3 = divide_step(step4[7:0], s1_divisor);
 
+  // elevation table select, a stage ahead of its use because the table sits at the AXI block
+  logic [31:0] elev_low;
+  logic [31:0] elev_high;
+
+  always_comb begin
+    elev_low = '0;
+    elev_high = '0;
+    for (int n = 0; n < 16; n++) begin
+      if (s1_beam == 4'(n)) begin
+        elev_low = cfg_elev[32*n +: 32];
+        elev_high = cfg_elev[32*(n+1) +: 32];
+      end
+    end
+  end
+
   logic        s2_valid;
   logic [14:0] s2_tag;
   logic [7:0]  s2_remainder;
@@ -140,9 +155,8 @@ module vertex_lane (
   logic        s2_range_up;
   logic        s2_range_down;
   logic        s2_beam_edge;
-  logic [3:0]  s2_beam;
-  logic        s2_beam_inside;
-  logic        s2_beam_outside;
+  logic [31:0] s2_elev_inside;
+  logic [31:0] s2_elev_outside;
   logic [63:0] s2_az;
 
   always_ff @(posedge advance_clk) begin
@@ -156,9 +170,8 @@ module vertex_lane (
       s2_range_up <= 1'b0;
       s2_range_down <= 1'b0;
       s2_beam_edge <= 1'b0;
-      s2_beam <= '0;
-      s2_beam_inside <= 1'b0;
-      s2_beam_outside <= 1'b0;
+      s2_elev_inside <= '0;
+      s2_elev_outside <= '0;
       s2_az <= '0;
     end else begin
       s2_valid <= s1_valid;
@@ -170,9 +183,8 @@ module vertex_lane (
       s2_range_up <= s1_range_up;
       s2_range_down <= s1_range_down;
       s2_beam_edge <= s1_beam_edge;
-      s2_beam <= s1_beam;
-      s2_beam_inside <= s1_beam_inside;
-      s2_beam_outside <= s1_beam_outside;
+      s2_elev_inside <= s1_beam_inside ? elev_high : elev_low;
+      s2_elev_outside <= s1_beam_outside ? elev_high : elev_low;
       s2_az <= s1_az;
     end
   end
@@ -187,25 +199,6 @@ module vertex_lane (
   assign step1 = divide_step(step2[7:0], s2_divisor);
   assign step0 = {step1[7:0], 1'b0} >= {1'b0, s2_divisor};
 
-  logic [31:0] elev_low;
-  logic [31:0] elev_high;
-  logic [31:0] elev_inside;
-  logic [31:0] elev_outside;
-
-  always_comb begin
-    elev_low = '0;
-    elev_high = '0;
-    for (int n = 0; n < 16; n++) begin
-      if (s2_beam == 4'(n)) begin
-        elev_low = cfg_elev[32*n +: 32];
-        elev_high = cfg_elev[32*(n+1) +: 32];
-      end
-    end
-  end
-
-  assign elev_inside = s2_beam_inside ? elev_high : elev_low;
-  assign elev_outside = s2_beam_outside ? elev_high : elev_low;
-
   // the trig pair that varies along the edge is interpolated, the other pair is fixed
   logic signed [15:0] first_inside;
   logic signed [15:0] first_outside;
@@ -216,10 +209,10 @@ module vertex_lane (
 
   always_comb begin
     if (s2_beam_edge) begin
-      first_inside = elev_inside[15:0];
-      first_outside = elev_outside[15:0];
-      second_inside = elev_inside[31:16];
-      second_outside = elev_outside[31:16];
+      first_inside = s2_elev_inside[15:0];
+      first_outside = s2_elev_outside[15:0];
+      second_inside = s2_elev_inside[31:16];
+      second_outside = s2_elev_outside[31:16];
       fixed_first = s2_az[15:0];
       fixed_second = s2_az[31:16];
     end else begin
@@ -227,8 +220,8 @@ module vertex_lane (
       first_outside = s2_az[47:32];
       second_inside = s2_az[31:16];
       second_outside = s2_az[63:48];
-      fixed_first = elev_inside[15:0];
-      fixed_second = elev_inside[31:16];
+      fixed_first = s2_elev_inside[15:0];
+      fixed_second = s2_elev_inside[31:16];
     end
   end
 

@@ -50,15 +50,30 @@ for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
 }
 puts "cts: trunk of $stages buffers on [join [lreverse $trunk_nets]], root at [format %.1f [ord::dbu_to_microns $trunk_x]] [format %.1f [ord::dbu_to_microns $root_y]]"
 
-# the tree is built below the root, below each gate and on axi_clk from its pin; the named
-# nets keep the trunk as placed.
+# the tree is built below the root and on axi_clk from its pin; the named nets keep the trunk
+# as placed. A gate drives its registers directly where it has at most 8 (the fanout limit),
+# as every leaf copy does. A tree of its own would add three buffers a gate, and the elevation
+# table's 68 gates put theirs into the AXI block at the south pins, where global routing
+# overflowed.
 set tree_nets [list clk_root [[[$block findBTerm axi_clk] getNet] getName]]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set direct_gates 0
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $gate_master} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[$inst getMaster] ne $gate_master} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads 0
+  foreach iterm [$gated getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads > 8} {
+    lappend tree_nets [$gated getName]
+  } else {
+    incr direct_gates
   }
 }
+puts "cts: $direct_gates clock gates drive their registers directly"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -obstruction_aware -repair_clock_nets
