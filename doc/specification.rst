@@ -400,16 +400,8 @@ registers within 100 um of each copy. The fanout limit of 8 holds on every clock
 Integration rules
 -----------------
 
-* rst_n is common to the whole row and to the chain's source and sink, so every credit counter and
-  input buffer restarts together.
-* axi_clk reaches each instance 0 to 0.6 ns after its clk.
-* The clk pins of neighbouring instances are at most 0.4 ns apart at every corner. Each chain and
-  stream port path inside the macro carries 0.3 ns more minimum delay than a plain hold check asks,
-  which covers that skew in both directions.
-* Settings are written to all four instances and armed with one plane number between two plane
-  headers.
-* The first instance ties its west inputs low, and the row's sink returns one credit for each word it
-  frees from its own buffer of 7 entries.
+The rules that the chip must keep, for the row, the clocks, the settings and the supply, are given in
+the integration notes, Rules.
 
 Verification
 ------------

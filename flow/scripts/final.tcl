@@ -1,0 +1,36 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# fill, decap and antenna diodes, which the netlist leaves out
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER CORE_WELLTAP ENDCAP}
+          || [string match sg13g2_decap* [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+global_connect
+require_supplies
+keep_clock_gates
+
+# database, DEF and netlist before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells [physical_only_masters] $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $flow(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_stage 6_final

@@ -1,0 +1,46 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 4_cts.odb
+set ::clock_tree_built 1
+read_constraints $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# capacity: Metal2 and Metal3 give up more to pin access and the rails' via stacks
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set congestion $build/reports/5_1_grt_congestion.rpt
+pin_access
+global_route -congestion_report_file $congestion -verbose
+
+# timing repair on routed estimates; each round is routed again incrementally
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+
+# antennas by diodes, then the placement is legalized and routed again around them
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_antenna.rpt
+check_placement -verbose
+
+# filler cells before detailed routing, plain fill only, since decap cells can break the kit's M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+global_connect
+require_supplies
+keep_clock_gates
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
