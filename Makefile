@@ -2,11 +2,15 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cauca_vse.toml
 
-.PHONY: all ci cases test-model bench mutants early check-floorplan model signoff clean layout-image
+.PHONY: all ci cases test-model bench mutants early check-floorplan model signoff own-checks feed-points \
+  check-floorplan-final clean layout-image
 
-all: place
+all: final
 
--include flow/Makefile.inc
+include flow/Makefile.inc
+include flow/views.mk
+include flow/checks.mk
+include tb/gate/gate.mk
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -28,16 +32,34 @@ model:
 
 ci: test-model mutants place early check-floorplan
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# the whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
+# project's own checks, each run even when another fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-floorplan-final scan-shift four-state check-pins check-current-density clock-report-final \
+  check-ports row-timing
+
+signoff: final views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# the routed layout against the floorplan and scan targets
+check-floorplan-final: final
+	FLOW_DB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/check_floorplan.tcl
+
+# feed points of the drop analysis, written into the sign-off configuration
+feed-points: final
+	FLOW_DB=$(FLOW_BUILD)/6_final.odb FEED_POINTS=signoff/feed_points.toml $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/feed_points.tcl
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views build/views_work build/gate
 
-# runs/layout.png, drawn from the trial clock tree's database
-LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(subst $(eval) ,$(comma),$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef))
+# runs/layout.png, drawn from the routed layout
 comma := ,
-
-layout-image: cts
-	echo 'read_db build/flow/4_cts.odb; write_def build/flow/4_cts.def' | openroad -no_init -exit
-	klayout -zz -r flow/scripts/layout_image.py -rd def=build/flow/4_cts.def -rd lefs=$(LAYOUT_LEFS) -rd png=runs/layout.png
+layout-image: final
+	klayout -zz -r flow/scripts/layout_image.py -rd def=$(FLOW_BUILD)/6_final.def \
+	  -rd lefs=$(subst $(eval) ,$(comma),$(strip $(FLOW_LEFS))) -rd png=runs/layout.png
