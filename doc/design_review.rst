@@ -40,28 +40,30 @@ test or run that covers each finding. Bench runs are those of the top-level test
      - high
      - After a reset the tap waits for a plane header. Cubes need both planes captured since the
        reset, with consecutive plane numbers.
-     - Bench run restart. Four-state Icarus run with unknown SRAM contents (first full pass).
+     - Bench run restart. Four-state Icarus run on the final netlist with unknown SRAM contents
+       (``make four-state``).
    * - 4
      - Each side of the abutment was allowed 4.9 ns from port to register, so an abutted pair formed
        a 9.8 ns path against about 8.0 ns.
      - medium
      - Every chain and stream port is registered at its pin, and each inside port path is held to
        3.3 ns.
-     - Inside port-path check at every corner and the four-instance row timing (first full pass).
+     - Inside port-path check at every corner (``make check-ports``) and the four-instance row timed
+       from the models (``make row-timing``).
    * - 5
      - axi_clk reaches its pin up to 0.5 ns after clk, and the plan timed the crossings at zero
        offset. A divider left in during shift runs axi_clk at 80 ns.
      - medium
      - The SDC gives axi_clk a source-latency window of 0 to 0.6 ns. Shift timing at 40 ns covers
        80 ns, and the axi_clk chain is at most half as long as a clk chain.
-     - Sign-off timing of both modes. Scan shift simulation at 40 and 80 ns (first full pass).
+     - Sign-off timing of both modes. Scan shift simulation at 40 and 80 ns (``make scan-shift``).
    * - 6
      - The configuration registers were gated by the write pulse, which cannot occur while rst_n
        holds the AXI ready signals low, so their reset never reached them.
      - medium
      - Every clock gate is opened while its domain's reset is asserted.
      - Bench runs axi (reset values) and resets (resets at minimum length from a random state).
-       Four-state Icarus run (first full pass).
+       Four-state Icarus run (``make four-state``).
    * - 7
      - Plane entries never left the FIFO, so a receiver could not find plane or volume boundaries
        or see a dropped plane tail.
@@ -80,7 +82,8 @@ test or run that covers each finding. Bench runs are those of the top-level test
      - medium
      - clk at the middle of the south edge, a trunk up the column boundary to a root at band level,
        and leaf-level gates for the capture registers.
-     - Trial clock tree on the trial floorplan, measured by the clock report script.
+     - Trial clock tree on the trial floorplan, and the routed tree in both modes at both corners
+       (``make clock-report-final``).
    * - 10
      - Port minimum delays of 0 ns leave about 0.1 ns of hold margin across the abutted edge, so a
        neighbour whose clk arrives 0.4 ns later captures the next word.
@@ -88,8 +91,8 @@ test or run that covers each finding. Bench runs are those of the top-level test
      - The integration rules limit the clk-pin skew between neighbours to 0.4 ns. Every chain and
        stream port carries a minimum delay of -0.3 ns, so each side holds 0.3 ns of extra hold
        margin.
-     - Sign-off hold timing at the fast corner. Row hold run with the skew in both directions
-       (first full pass).
+     - Sign-off hold timing at the fast corner. Row timing from the models with the skew in both
+       directions (``make row-timing``).
    * - 11
      - Sampling at the header does not make all instances change on the same plane. A header that
        passes between the writes to two instances, or between the high and low thresholds of one,
@@ -97,15 +100,15 @@ test or run that covers each finding. Bench runs are those of the top-level test
      - medium
      - Settings go to shadow registers and are loaded at the header of the plane named in APPLY.
        Software arms all four instances well before that plane.
-     - Bench run settings. A four-instance run is planned with the row simulation (first full pass).
+     - Bench run settings. The four-instance row simulation is not written yet.
    * - 12
      - No port or register tells a hardened instance which band it owns, so four identical macros
        would all extract beams 0 to 15.
      - high
      - The BAND register with a VALID bit, cleared by rst_n. Nothing is extracted until it is
        written, and it is sampled at each plane header.
-     - Bench runs with bands 0, 1 and 3, and the idle run with VALID clear. The four-instance run with
-       identical netlists is planned with the row simulation (first full pass).
+     - Bench runs with bands 0, 1 and 3, and the idle run with VALID clear. The four-instance row
+       simulation with identical netlists is not written yet.
    * - 13
      - A refused plane entry lost the volume-start bit and the report of the previous plane's loss,
        and plane 0 pushed no entry.

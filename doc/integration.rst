@@ -60,7 +60,7 @@ What the views leave out
 * The paths between clk and axi_clk are inside the macro only. The timing models hide them, and they
   hold only while the chip keeps axi_clk within its window of clk.
 * The timing models are for functional mode. Scan shift timing is checked on the layout alone.
-* The abstract blocks Metal1 to TopMetal1 over the whole macro apart from the pins, so the chip routes
-  over it only on TopMetal2.
+* The abstract blocks Metal1 to TopMetal1 over the macro apart from the pins and a strip of 14.5 um
+  along the north edge, which holds no shape. The chip routes over the macro only on TopMetal2.
 * The GDS has no metal fill. Density rules are met at chip level.
 * The models carry no power, noise or electromigration data.

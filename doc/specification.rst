@@ -55,6 +55,9 @@ LANES (1 or 2) sets the number of vertex lanes. It is a parameter of the top who
 chosen at the first synthesis as the count nearest the planned 31,000 placed cells (one lane is about
 14,500 cells). The LANES register reports it.
 
+The RTL is frozen, its last change being commit 318a413. A later change needs a reason from a report,
+a review or a failing test.
+
 Stream tap
 ~~~~~~~~~~
 
@@ -354,33 +357,34 @@ Floorplan and clock structure
 -----------------------------
 
 The outline is a rectangle with height 1.3 times width at 53% utilization, where utilization is
-standard-cell area without fill plus SRAM area, over the core area. The flow derives it from the
-synthesized netlist, and the trial run on this RTL (commit adcd302) gives these figures.
+standard-cell area without fill plus SRAM area, over the core area. It was fixed at RTL freeze from
+the routed layout of commit 0954a63, rounded to whole sites and rows.
 
 ================================================ ==================
 Item                                             Value
 ================================================ ==================
-synthesized cell area, ABC buffers removed       458,455 um2
-scan flip-flops, growth over plain flip-flops    64,302 um2
-growth to the trial clock tree, measured         40%
+standard-cell area without fill, routed          669,731 um2
 SRAM area, eight macros                          977,691 um2
-core                                             1571.52 x 2056.32 um (3274 sites x 544 rows)
-die                                              1602.24 x 2086.56 um (height/width 1.302)
+core area at 53% utilization                     3,108,344 um2
+core                                             1542.72 x 2014.74 um (3214 sites x 533 rows)
+die                                              1573.44 x 2044.98 um (height/width 1.2997)
 margins                                          15.36 um west and east, 15.12 um south and north
 ================================================ ==================
-
-The outline is fixed at RTL freeze from the routed run. Until then it follows the synthesized area.
 
 Every SRAM has its pins on its bottom edge, so R0 faces them south and MX north. The SRAMs stand in
 one column against the west core edge, with 10 um keep-outs. From north to south it holds pb0 (R0)
 and pb1 (MX) around a channel, pb2 (R0) and pb3 (MX) around a second, then the band, then fq0 (R0)
-and fq1 (MX) around a third channel and fq2 (R0) over a fourth. The channels are 127.41 um high and
-the band 350.65 um, which keeps the plan's ratio of 80 to 220 in the height the core leaves. The band
+and fq1 (MX) around a third channel and fq2 (R0) over a fourth. The channels are 121.25 um high and
+the band 331.75 um, which keeps the plan's ratio of 80 to 220 in the height the core leaves. The band
 holds no SRAM and carries every west and east pin. The seam SRAM stands north of the band in the
 logic column with its pins facing the band. The logic column lies east of the SRAM column, whose
 boundary with its keep-out is at x = 809.84 um.
 
-West and east pins are on Metal3 at a pitch of 1.26 um (three tracks), from y = 771.12 um. Each east
+Each channel is blocked for placement but for five rows along each edge that holds SRAM pins. Those
+rows take the registers that capture the SRAM outputs and the buffers of the SRAM inputs, and every
+other cell stays in the logic column, so no path runs from one channel to another around the SRAMs.
+
+West and east pins are on Metal3 at a pitch of 1.26 um (three tracks), from y = 746.34 um. Each east
 pin has the offset, layer and width of its west partner, in the order vx_credit, vx_valid,
 vx_data[0:127], st_valid, st_side[0:7] and st_mag[0:15] from south to north. Clocks, resets, AXI4-Lite
 and scan pins are on the south edge on Metal4 at a pitch of 3.84 um, with clk first at x = 809.76 um,
@@ -395,7 +399,10 @@ chip.
 The clk pin feeds a trunk of sg13g2_buf_16 buffers, about one every 250 um, up the column boundary to
 a root at band level, routed at double width and spacing. The tree below the root reaches the
 channels from their east ends. Each clock gate of the RTL is copied to leaf level, with at most eight
-registers within 100 um of each copy. The fanout limit of 8 holds on every clock net.
+registers within 100 um of each copy, and drives them through one sg13g2_buf_8 beside it. The fanout
+limit of 8 holds on every clock net. The axi_clk tree is lengthened at its pin by buffers until its
+mean sink latency is within 0.1 ns of clk's at the slow corner, so the paths between the two clocks
+see the chip's window of 0 to 0.6 ns and no more.
 
 Integration rules
 -----------------
