@@ -472,7 +472,8 @@ module axi_regs #(
     assign status_idle = st_fifo_empty & st_backend_idle;
 
     // counters
-    // a clear keeps the increment of its own cycle
+    // a clear keeps the increment of its own cycle. The clear selects after the adder, so the
+    // write decode from the axi_clk registers stays out of the carry chain.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             plane_count <= 32'd0;
@@ -481,10 +482,10 @@ module axi_regs #(
             vertex_count <= 32'd0;
         end
         else begin
-            plane_count <= (write_plane_count ? 32'd0 : plane_count) + 32'(ev_plane_accepted);
-            cube_count <= (write_cube_count ? 32'd0 : cube_count) + 32'(ev_cube_pushed);
-            drop_count <= (write_drop_count ? 32'd0 : drop_count) + 32'(ev_cube_dropped);
-            vertex_count <= (write_vertex_count ? 32'd0 : vertex_count) + 32'(ev_vertex_sent);
+            plane_count <= write_plane_count ? 32'(ev_plane_accepted) : plane_count + 32'(ev_plane_accepted);
+            cube_count <= write_cube_count ? 32'(ev_cube_pushed) : cube_count + 32'(ev_cube_pushed);
+            drop_count <= write_drop_count ? 32'(ev_cube_dropped) : drop_count + 32'(ev_cube_dropped);
+            vertex_count <= write_vertex_count ? 32'(ev_vertex_sent) : vertex_count + 32'(ev_vertex_sent);
         end
     end
 

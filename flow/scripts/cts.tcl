@@ -122,6 +122,34 @@ foreach net [clock_nets] {
 }
 puts "cts: $split_buffers buffers split clock nets over the fanout limit"
 
+# axi_clk reaches its pin within 0.6 ns of clk, and the paths between the clocks are timed as
+# synchronous paths, so its tree is lengthened at the pin until its mean sink latency matches
+# clk's at the slow corner. Its own tree is about 1.2 ns shorter, which otherwise comes off every
+# path from clk into the AXI slave.
+proc mean_latency {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+set axi_pin [[$block findBTerm axi_clk] getBBox]
+set delay_buffers 0
+while {$delay_buffers < 24} {
+  estimate_parasitics -placement
+  set latencies [sink_latencies]
+  set clk_mean [mean_latency [dict get $latencies clk slow]]
+  set axi_mean [mean_latency [dict get $latencies axi_clk slow]]
+  if {$clk_mean - $axi_mean < 0.1} {
+    break
+  }
+  insert_buffer -net [[[$block findBTerm axi_clk] getNet] getName] -buffer_cell sg13g2_buf_8 \
+    -buffer_name axi_clk_delay_$delay_buffers -net_name axi_clk_delay_$delay_buffers \
+    -location [list [ord::dbu_to_microns [$axi_pin xCenter]] [expr {20.0 + 4.0 * $delay_buffers}]]
+  incr delay_buffers
+}
+puts "cts: $delay_buffers buffers put axi_clk's mean latency at [format %.3f $axi_mean] ns, clk's at [format %.3f $clk_mean] ns"
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
