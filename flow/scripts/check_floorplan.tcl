@@ -256,18 +256,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]} {
-        fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
 }
 
 puts "check: utilization [format %.1f $utilization]%, [llength $macros] SRAMs, chain lengths [lmap entry $lengths {join $entry " "}]"

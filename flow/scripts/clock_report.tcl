@@ -1,10 +1,27 @@
+set final_run 0
 if {[info commands ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} {
   source [file dirname [info script]]/common.tcl
-  load_database $env(FLOW_DB)
-  set ::clock_tree_built 1
-  read_constraints $env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[info exists env(CLOCK_DB)]} {
+    set final_run 1
+    set mode [file rootname [file tail $env(CLOCK_SDC)]]
+    load_database $env(CLOCK_DB)
+    if {$env(CLOCK_SPEF) ne ""} {
+      read_spef $env(CLOCK_SPEF)
+    } else {
+      estimate_parasitics -placement
+    }
+
+    # the mode's own case analysis on scan_en stays, unlike in the flow stages
+    set ::clock_tree_built 1
+    read_sdc $env(CLOCK_SDC)
+    set_propagated_clock [all_clocks]
+  } else {
+    load_database $env(FLOW_DB)
+    set ::clock_tree_built 1
+    read_constraints $env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
 }
 
 set insertion_limit [expr {[info exists env(CLOCK_INSERTION_LIMIT)] ? $env(CLOCK_INSERTION_LIMIT) : 2.7}]
@@ -32,6 +49,25 @@ dict for {clock corners} $latencies {
   }
 }
 
+# a register or SRAM clock pin that no clock reaches would drop out of the figures above
+set sink_count 0
+foreach pin [sta::all_registers -clock_pins] {
+  incr sink_count [expr {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"}]
+}
+foreach corner {slow fast} {
+  set reached {}
+  foreach clock [dict keys $latencies] {
+    if {[dict exists $latencies $clock $corner]} {
+      foreach entry [dict get $latencies $clock $corner] {
+        dict set reached [get_full_name [lindex $entry 1]] 1
+      }
+    }
+  }
+  if {[dict size $reached] != $sink_count} {
+    lappend failures "clocks reach [dict size $reached] of $sink_count clock pins at $corner"
+  }
+}
+
 # fanout of every net in the clock network
 set worst_fanout 0
 foreach net [sta::find_all_clk_nets] {
@@ -51,10 +87,42 @@ if {$worst_fanout > $fanout_limit} {
   lappend failures "clock net $worst_net drives $worst_fanout loads, over $fanout_limit"
 }
 
+# worst slew at any pin of the clock network; the constraints set no clock slew limit
+if {$final_run} {
+  set clock_pins {}
+  foreach net [clock_nets] {
+    lappend clock_pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  foreach corner {slow fast} {
+    set scene [list [sta::find_scene $corner]]
+    set worst_slew 0
+    set worst_pin ""
+    foreach pin $clock_pins {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [$vertex slew_scenes_string $edge $scene max 0 4]
+          if {![string is double -strict $slew]} {
+            lappend failures "slew at [get_full_name $pin] unread: $slew"
+          } elseif {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+    }
+    lappend lines [format "worst clock pin slew at %s %.3f ns (%s) over %d pins" $corner $worst_slew $worst_pin [llength $clock_pins]]
+  }
+  set lines [lmap line $lines {string cat "$mode " $line}]
+  set failures [lmap failure $failures {string cat "$mode " $failure}]
+  set report [expr {[info exists env(CLOCK_REPORT)] ? $env(CLOCK_REPORT) : "$build/reports/clock_final_$mode.txt"}]
+} else {
+  set report $build/reports/clock.txt
+}
+
 foreach line $lines {
   puts "clock: $line"
 }
-set out [open $build/reports/clock.txt w]
+set out [open $report w]
 puts $out [join $lines \n]
 foreach failure $failures {
   puts $out "FAIL $failure"

@@ -51,29 +51,45 @@ for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
 puts "cts: trunk of $stages buffers on [join [lreverse $trunk_nets]], root at [format %.1f [ord::dbu_to_microns $trunk_x]] [format %.1f [ord::dbu_to_microns $root_y]]"
 
 # the tree is built below the root and on axi_clk from its pin; the named nets keep the trunk
-# as placed. A gate drives its registers directly where it has at most 8 (the fanout limit),
-# as every leaf copy does. A tree of its own would add three buffers a gate, and the elevation
-# table's 68 gates put theirs into the AXI block at the south pins, where global routing
+# as placed. A gate with at most 8 registers (the fanout limit), as every leaf copy has, drives
+# them through one buffer beside it, since the gate alone gives them up to 370 ps of clock slew
+# at the typical corner against 150. A tree of its own would add three buffers a gate, and the
+# elevation table's 68 gates put theirs into the AXI block at the south pins, where global routing
 # overflowed.
 set tree_nets [list clk_root [[[$block findBTerm axi_clk] getNet] getName]]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
 set direct_gates 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $gate_master} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
-  set loads 0
+  set loads {}
   foreach iterm [$gated getITerms] {
-    incr loads [$iterm isInputSignal]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  if {$loads > 8} {
+  if {[llength $loads] > 8} {
     lappend tree_nets [$gated getName]
-  } else {
-    incr direct_gates
+    continue
   }
+  set driver [odb::dbInst_create $block $drive_master "[$inst getName]_drive"]
+  set driven [odb::dbNet_create $block "[$gated getName]_drive"]
+  $driven setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$driver findITerm A] connect $gated
+  [$driver findITerm X] connect $driven
+  set box [$inst getBBox]
+  $driver setLocation [$box xMax] [$box yMin]
+  $driver setPlacementStatus PLACED
+  incr direct_gates
 }
-puts "cts: $direct_gates clock gates drive their registers directly"
+puts "cts: $direct_gates clock gates drive their registers through one buffer"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -obstruction_aware -repair_clock_nets
@@ -106,7 +122,7 @@ for {set round 0} {$round < 6} {incr round} {
   dict for {net pins} $early {
     set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getBBox]
     # without explicit names insert_buffer -load_pins crashes
-    insert_buffer -net $net -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_cell sg13g2_buf_4 \
+    insert_buffer -net $net -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_cell sg13g2_buf_8 \
       -buffer_name clk_balance_$balance_buffers -net_name clk_balance_$balance_buffers \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     incr balance_buffers

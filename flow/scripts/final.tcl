@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -33,4 +33,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $flow(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+
+# the figures are those of functional mode
+set_case_analysis 0 [get_ports scan_en]
 report_stage 6_final

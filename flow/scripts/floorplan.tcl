@@ -176,6 +176,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channel interiors: the placer filled them with the classifier's logic, whose paths then ran from
+# channel to channel around the SRAMs (-2.0 ns after routing). Only 5 rows along each pin edge
+# stay open, for the SRAM capture registers and the buffers of the SRAM inputs.
+set capture_rows [expr {5 * $row_height}]
+set edges {}
+foreach {inst facing y} $stack {
+  set box [$inst getBBox]
+  lappend edges [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] $facing]
+}
+set edges [lsort -real -index 0 $edges]
+set below [list $core_y0 $core_y0 none]
+set channel_blockages 0
+foreach edge $edges {
+  lassign $below below_low below_high below_facing
+  lassign $edge low high facing
+  set bottom [expr {$below_high + ($below_facing eq "north" ? $macro_halo + $capture_rows : 0.0)}]
+  set top [expr {$low - ($facing eq "south" ? $macro_halo + $capture_rows : 0.0)}]
+  if {($below_facing eq "north" || $facing eq "south") && $top - $bottom > $row_height} {
+    odb::dbBlockage_create $block [um $core_x0] [um $bottom] [um $sram_east] [um $top]
+    lappend plan "placement blockage from y [format %.2f $bottom] to [format %.2f $top] in the channel below y [format %.2f $low]"
+    incr channel_blockages
+  }
+  set below $edge
+}
+if {$channel_blockages != 4} {
+  error "$channel_blockages channels found, 4 expected"
+}
+
 # pins from the pin order file
 proc expand_pins {text} {
   if {[regexp {^(.*)\[(\d+):(\d+)\]$} $text -> base first last]} {

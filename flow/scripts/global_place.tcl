@@ -182,8 +182,13 @@ foreach macro [$block getInsts] {
 }
 puts "place: $sram_registers registers put at SRAM outputs"
 
-# timing-driven placement stays off: the chains are stitched only after this step.
-global_placement -density 0.60 -routability_driven
+# timing-driven, so that a path's cells are not spread between the channel mouths. The weights
+# come from functional paths, with the scan enable held inactive, and the resizer's trial
+# buffering is dropped, since repair follows in the next stage. The scan chains are stitched only
+# after this step.
+set_case_analysis 0 [get_ports scan_en]
+global_placement -density 0.60 -routability_driven -timing_driven -keep_resize_below_overflow 0
+unset_case_analysis [get_ports scan_en]
 
 # the cells put at pins move again only to legalize, after the resizer has changed their size.
 foreach inst [$block getInsts] {

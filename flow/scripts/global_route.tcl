@@ -20,10 +20,13 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
+# hold is repaired after detailed routing, on extracted parasitics; here each of some 400 hold
+# endpoints, most of them at SRAM inputs, took a legalization round of its own
 global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
 repair_design -match_cell_footprint
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 
