@@ -1,4 +1,4 @@
-include = "signoff/cauca_vse.limits.toml"
+include = ["signoff/cauca_vse.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
