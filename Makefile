@@ -49,7 +49,7 @@ own-checks: $(OWN_CHECKS)
 
 # the routed layout against the floorplan and scan targets
 check-floorplan-final: final
-	FLOW_DB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/check_floorplan.tcl
+	FLOW_DB=$(FLOW_BUILD)/6_final.odb UTILIZATION_TOLERANCE=0.5 $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/check_floorplan.tcl
 
 # feed points of the drop analysis, written into the sign-off configuration
 feed-points: final

@@ -12,8 +12,9 @@ proc um {dbu} {
 }
 
 # utilization at any placed stage, cells and SRAMs over the core
+# placement leaves room for the tree and repair, so the routed layout is held closer
 set utilization_target 53.0
-set utilization_tolerance 5.0
+set utilization_tolerance [expr {[info exists env(UTILIZATION_TOLERANCE)] ? $env(UTILIZATION_TOLERANCE) : 5.0}]
 set utilization [dict get [area_figures] utilization_pct]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail "utilization [format %.1f $utilization]% is not within $utilization_tolerance points of $utilization_target%"

@@ -28,12 +28,18 @@ set before [cell_state]
 # updated global routes.
 remove_fillers
 global_route -start_incremental
-# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes
+# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes. On the
+# routed layout of 0954a63 the same worst path read 0.235 ns short here and 0.820 ns short at
+# sign-off, and sign-off found slew and capacitance misses that this extraction did not, so the
+# repairs keep margins of 0.6 ns and 20%.
 set_case_analysis 0 [get_ports scan_en]
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+
+# with a margin of 0.05 ns the SRAM data inputs still missed hold by up to 0.34 ns once routed
+# again, so the margin is 0.2 ns
+repair_timing -hold -hold_margin 0.2
 
 # only new and resized cells move to legalize
 set locked {}
