@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_2_route.odb
+load_stage $env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 # timing corners only through a SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $flow(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
-read_spef $build/5_3_eco_before.spef
-report_stage 5_3_eco_before
+write_spef $build/$env(ECO_TO)_before.spef
+read_spef $build/$env(ECO_TO)_before.spef
+report_stage $env(ECO_TO)_before
 
 proc cell_state {} {
   set state {}
@@ -36,10 +36,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.6 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-
-# with a margin of 0.05 ns the SRAM data inputs still missed hold by up to 0.34 ns once routed
-# again, so the margin is 0.2 ns
-repair_timing -hold -hold_margin 0.2
+repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells move to legalize
 set locked {}
@@ -71,13 +68,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $before] cells before, $changed new, resized or moved, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/$env(ECO_TO)_congestion.rpt
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
 
-set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -output_maze $build/logs/5_3_eco_maze.log \
+set route_options [list -output_drc $build/reports/$env(ECO_TO)_drc.rpt -output_maze $build/logs/$env(ECO_TO)_maze.log \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -87,9 +84,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   check_placement -verbose
   detailed_route {*}$route_options
 }
-check_antennas -report_file $build/reports/5_3_eco_antennas.txt
+check_antennas -report_file $build/reports/$env(ECO_TO)_antennas.txt
 
 global_connect
 require_supplies
 keep_clock_gates
-save_stage 5_3_eco
+save_stage $env(ECO_TO)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_3_eco.odb
+load_stage 5_4_eco.odb
 set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
