@@ -39,7 +39,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan-final scan-shift four-state check-pins check-current-density clock-report-final \
   check-ports row-timing
 
-signoff: final views
+signoff: final views feed-points
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

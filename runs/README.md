@@ -13,10 +13,25 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | trial 2, detailed placement | adcd302 | 3_place | 37,556 | 48.7% | -2.146 | - | -0.58 / -0.49 | not run | not run | - |
 | 2026-12-25 | trial 2, clock tree | adcd302 | 4_cts | 41,658 | 53.0% | -0.902 | -4.52 | +0.133 / +0.022 | not run | not run | 733,444 |
 | 2026-12-25 | trial, global route on the clock-tree database | e712f09 | global route (failed, GRT-0116) | 41,521 | 53.0% | not read | - | - | 44 | not run | 729,200 |
+| 2026-12-25 | run 3, clock tree | a983bf9 | 4_cts | 39,401 | 50.2% | -0.368 | -0.60 | +0.057 / +0.003 | - | - | 644,645 |
+| 2026-12-25 | run 3, global route | 0ebdaa2 | 5_1_grt | 39,709 | 50.3% | -0.426 | -5.86 | +0.141 / -0.055 | 0 | - | 648,383 |
+| 2026-12-25 | run 3, routed (flow extraction) | 0ebdaa2 | 6_final | 39,722 | 50.3% | -2.033 | -22.1 | -0.026 / -0.179 | 0 | 0 router markers | 648,454 |
+| 2026-12-25 | run 3, full sign-off | 01594a9 | signoff (FAIL) | 39,722 | 50.3% | -2.874 | - | -0.055 / -0.146 | - | 0 (drc), lvs pass | 648,454 |
+| 2026-12-25 | run 4, clock tree (stopped at detailed routing) | 318a413 | 4_cts | 39,970 | 50.5% | +0.020 | 0 | +0.038 / +0.022 | - | - | - |
+| 2026-12-25 | run 5, clock tree | 0954a63 | 4_cts | 40,162 | 50.8% | +0.073 | 0 | +0.113 / - | - | - | - |
+| 2026-12-25 | run 5, global route | 0954a63 | 5_1_grt | 40,387 | 50.9% | -0.054 | -0.10 | -0.192 / -0.286 | 0 | - | - |
+| 2026-12-25 | run 5, after one ECO round (flow extraction, functional mode) | 0954a63 | 6_final | 40,704 | 51.0% | -0.235 | -0.78 | -0.339 / -0.240 | 0 | 0 router markers | 673,950 |
+| 2026-12-25 | run 5, full sign-off | 0954a63 | signoff (FAIL) | 40,704 | 51.0% | -0.820 | - | -0.313 / -0.238 | - | 0 (drc) | 673,950 |
+| 2026-12-25 | run 6, frozen outline, clock tree | 0fbe906 | 4_cts | 40,151 | 52.9% | -0.150 | -0.20 | +0.048 / +0.011 | - | - | - |
+| 2026-12-25 | run 6, global route | 0fbe906 | 5_1_grt | 40,384 | 53.0% | -0.218 | -0.52 | -0.233 / -0.241 | 0 | - | - |
+| 2026-12-25 | run 6, two ECO rounds (flow extraction, functional mode) | 0fbe906 | 6_final | 40,807 | 53.2% | -0.019 | -0.02 | +0.178 / +0.021 | 0 | 0 router markers | 674,505 |
+| 2026-12-25 | run 6, make signoff | 4cfa702 | signoff (FAIL) | 40,807 | 53.2% | -0.663 | -3.30 | +0.212 / +0.013 | - | 0 (drc), lvs pass | 674,505 |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
+runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
 
 Records:
 
 - [2026-12-24_synthesis_lanes.rst](2026-12-24_synthesis_lanes.rst): first synthesis and the lane count
 - [2026-12-25_trial_clock_tree.rst](2026-12-25_trial_clock_tree.rst): trial placement and clock tree
+- [2026-12-25_first_routed.rst](2026-12-25_first_routed.rst): first routed layouts, the first full sign-off, and the frozen outline
