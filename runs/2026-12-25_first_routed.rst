@@ -106,10 +106,10 @@ clock-report-final fails::
     clock: func clk      slow  sinks  4404  insertion 2.378 ns  earliest 1.626 ns  skew 0.751 ns
     clock: FAIL func clock net clknet_6_47_0_clk_root_regs drives 13 loads, over 8
 
-The tree measured 0.439 ns of skew and a fanout of at most 8 after it was built, so the routed skew
-and the 13 loads come later. A net of the tree with 13 loads suggests that timing repair in the ECO
-removed a clock buffer, and its four slow clock pins are the clocks check's misses. The next ECO
-keeps the clock nets out of repair. The setup, slew and capacitance misses sit on long wires that
+The tree measured 0.439 ns of skew and a fanout of at most 8 after it was built. The net
+clknet_6_47_0_clk_root_regs has 4 loads in the clock-tree database and 13 from global routing on,
+where timing repair reported one buffer removed (RSZ-0059). Its slow clock pins are the clocks
+check's misses. The next run keeps the clock nets out of repair. The setup, slew and capacitance misses sit on long wires that
 the flow's extraction reads about 0.6 ns and 20% lighter than sign-off does, so the ECO, although
 it repairs with those margins, stops short. The next step is to read sign-off's own parasitics into
 the ECO, as its per-corner SPEF files allow.
