@@ -86,9 +86,10 @@ overflow, detailed routing with no marker, and the two ECO rounds took 17 and 14
 own before-figures include the scan-enable paths, which the flow leaves free, so they read lower than
 the functional figures.
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on this layout. Its stages were built in a second
-checkout of the same flow inputs and reported "inputs unchanged" in this one, so only the views, the
-sign-off command and the own checks ran here. Sign-off took 29 minutes, drc again most of it::
+``make signoff SIGNOFF_FLAGS=--record`` ran on this layout. Its stages were built from synthesis in
+an empty build folder of a second checkout with the same flow inputs, and each reported "inputs
+unchanged" here, so only the views, the feed points, the sign-off command and the own checks ran in
+this checkout. Sign-off took 29 minutes, drc again most of it::
 
     OPEN  slack        setup/func/slow_1p08V_125C: -0.6629 ns, u_cube_classifier.corner_range[2] to cube_case[2]; 10 of 10167 endpoints miss
     FAIL  electrical   slew/func/slow_1p08V_125C: 42 pins over; worst _43805_/A1 4.244 ns (at most 2.507)

@@ -28,6 +28,8 @@ the figure measured on the frozen layout.
 | Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | run 6 sign-off, 4cfa702 |
 | Vertex lanes | 1 or 2 | 1 | runs/2026-12-24_synthesis_lanes.rst, 8629d89 |
 | Placed cells | about 31,000, at most 62,000 | 40,807 placed; 26,407 logic cells synthesized | run 6 sign-off, 4cfa702 |
+| Setup after the clock tree, slow corner, placement parasitics | no worse than -0.43 ns | -0.150 ns (40,151 cells, 52.9%) | run 6 clock tree, 0fbe906 |
+| Clock insertion and skew after the tree, slow corner | at most 2.7 and 0.6 ns | 2.065 and 0.439 ns | run 6 clock tree, 0fbe906 |
 | Outline | height 1.3 x width, 53% utilization, fixed at RTL freeze | 1573.44 x 2044.98 um, 53.2% | run 6 sign-off, 4cfa702 |
 | Setup at 115 MHz, slow corner, both modes | no negative slack | -0.663 ns in func (10 endpoints), +14.4 ns in shift | run 6 sign-off, 4cfa702 (open) |
 | Hold, every corner and mode | no negative slack | +0.013 ns (fast), +0.212 ns (slow) | run 6 sign-off, 4cfa702 |
