@@ -12,6 +12,8 @@ module cauca_vse_tb;
   localparam int BURST_GAP = 4;
   localparam int HOLD_DEPTH = 8;
   localparam int RESUME_CYCLES = 2;
+  localparam int BUSY_OFFSET = 2300;
+  localparam int BUSY_STALL = 150;
   localparam logic [63:0] SEPARATOR = '1;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -2215,6 +2217,74 @@ module cauca_vse_tb;
     check_reset_values("after the rst_n sweep");
   endtask
 
+  // rst_n in each cycle of a STATUS read, each time meeting a local word that waits for a credit
+  task automatic status_reset_sweep();
+    axi_result_t result;
+    logic [31:0] status_before;
+    longint start;
+    longint at;
+    int length;
+    bit reset_read;
+    string outcome;
+
+    // cycles from the presentation of a read to the one before the edge that samples its data
+    start = cycle + 4 + (cycle % 2);
+    axi_access(1'b0, 12'h0, 32'h0, 4'h0, 1'b1, REG_STATUS, 0, 0, 0, 0, 0, start, result);
+    length = int'(result.ar_edge - result.present_cycle) + 1;
+
+    outcome = "";
+    for (int k = 0; k <= length; k++) begin
+      exact_begin(0, (expect_planes > 2) ? expect_marker[2] : next_separator(0));
+      apply_initial_config();
+      start_playback(0, stream_count);
+      start = stream_cycle(plane_band_first[1]) + BUSY_OFFSET;
+      start += start % 2;
+      at = start + k;
+      play_end = int'(at + 1 - play_base);
+      sink_hold_from[0] = start - BUSY_STALL;
+      sink_hold_until[0] = at + 4;
+
+      // APPLIED must be set as well, so that a read that mixes the states before and after the reset is seen
+      wait_until(start - 60);
+      read_value(REG_STATUS, status_before);
+      if (status_before[2] || !status_before[1] || sink_fill != CHAIN_DEPTH)
+        fail($sformatf("rst_n at offset %0d of a STATUS read: STATUS %h and %0d words in the sink before the reset, expected IDLE clear, APPLIED set and a full sink",
+                       k, status_before, sink_fill));
+
+      request_core_reset(at, 4);
+      axi_access(1'b0, 12'h0, 32'h0, 4'h0, 1'b1, REG_STATUS, 0, 0, 0, 0, 0, start, result);
+      if (result.present_cycle != start)
+        fail($sformatf("rst_n at offset %0d of a STATUS read: read presented in cycle %0d, not %0d", k, result.present_cycle, start));
+
+      // A handshake at the edge just before the first one that samples rst_n low may read either value. The timed
+      // design reads the cycle before the core reset acts, but a simulation without delays already shows that reset
+      // at the axi_clk edge, 0.3 ns after the clk edge.
+      reset_read = result.rdata === STATUS_RESET;
+      if (!result.read_done || result.rresp !== OKAY) begin
+        fail($sformatf("rst_n at offset %0d of a STATUS read: no OKAY response", k));
+      end else if (result.ar_edge > at) begin
+        if (!reset_read)
+          fail($sformatf("rst_n at offset %0d of a STATUS read accepted in cycle %0d, first edge of the reset %0d: STATUS %h, expected %h",
+                         k, result.ar_edge, at + 1, result.rdata, STATUS_RESET));
+      end else if (result.ar_edge == at) begin
+        if (!reset_read && result.rdata !== status_before)
+          fail($sformatf("rst_n at offset %0d of a STATUS read accepted in cycle %0d, first edge of the reset %0d: STATUS %h, expected %h or %h",
+                         k, result.ar_edge, at + 1, result.rdata, status_before, STATUS_RESET));
+      end else begin
+        if (result.rdata !== status_before)
+          fail($sformatf("rst_n at offset %0d of a STATUS read accepted in cycle %0d, first edge of the reset %0d: STATUS %h, expected %h",
+                         k, result.ar_edge, at + 1, result.rdata, status_before));
+      end
+      outcome = {outcome, reset_read ? "1" : "0"};
+
+      wait_until(rst_low_until + 2);
+      drain($sformatf("resets, STATUS read sweep offset %0d", k));
+      check_credits($sformatf("resets, STATUS read sweep offset %0d", k));
+      local_mode = LOCAL_NONE;
+    end
+    note($sformatf("rst_n at offsets 0 to %0d of a STATUS read with a local word waiting, reset value read: %s", length, outcome));
+  endtask
+
   task automatic replay_check(input string what);
     int upto_plane;
     int upto;
@@ -2263,6 +2333,9 @@ module cauca_vse_tb;
 
     // each cycle of a write transfer
     reset_sweep();
+
+    // each cycle of a read transfer, from a busy back end
+    status_reset_sweep();
 
     // random state, then axi_resetn alone and rst_n alone at their minimum length
     local_mode = LOCAL_IGNORE;
