@@ -1,4 +1,4 @@
-.PHONY: check-pins check-current-density clock-report-final correlation
+.PHONY: check-pins check-current-density clock-report-final correlation crossings rc-fit
 
 # west and east pins mirrored, the rest on the south edge
 PINS_LEF ?= build/views/cauca_vse.lef
@@ -39,3 +39,28 @@ CORRELATION_REPORT ?= $(FLOW_BUILD)/reports/correlation.txt
 correlation:
 	CORRELATION_DB=$(CLOCK_DB) CORRELATION_SPEF=$(CLOCK_SPEF) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) \
 	  CORRELATION_REPORT=$(CORRELATION_REPORT) $(FLOW_OPENROAD) flow/scripts/correlation.tcl
+
+# layout figures of one stage: lengths of the paths between units, and the density of the open
+# rows in the SRAM channels
+LAYOUT_STAGE ?= 3_place
+
+crossings:
+	CROSSINGS_DB=$(LAYOUT_STAGE).odb CROSSINGS_REPORT=$(FLOW_BUILD)/reports/crossings_$(LAYOUT_STAGE).txt \
+	  $(FLOW_OPENROAD) flow/scripts/crossings.tcl
+	CHANNEL_DB=$(FLOW_BUILD)/$(LAYOUT_STAGE).odb CHANNEL_REPORT=$(FLOW_BUILD)/reports/channels_$(LAYOUT_STAGE).txt \
+	  $(FLOW_OPENROAD) flow/scripts/channel_density.tcl
+
+# estimates of wire RC on the routed layout against its extraction (rc_fit.py); FIT_TCL=file
+# writes a new fit of each corner's layer and wire RC
+FIT_STAGE ?= 5_2_route
+FIT_SPEF ?= $(FLOW_BUILD)/5_3_eco_before
+FIT_DIR ?= $(FLOW_BUILD)/rc_fit
+FIT_TCL ?=
+FIT_SOURCE ?= the routed layout $(FIT_STAGE)
+
+rc-fit:
+	RC_FIT_DB=$(FIT_STAGE).odb RC_FIT_SPEF=$(FIT_SPEF) RC_FIT_OUT=$(FIT_DIR) $(FLOW_OPENROAD) flow/scripts/rc_fit.tcl
+	$(PYTHON) flow/scripts/rc_fit.py $(FIT_DIR) $(FIT_SPEF) --table $(FIT_DIR)/table.txt $(if $(FIT_TCL),--tcl $(FIT_TCL) --source "$(FIT_SOURCE)")
+	paste $(FIT_DIR)/slack_grt.txt $(FIT_DIR)/slack_ext.txt | sort -g -k2 | head -n 20 | \
+	  awk '{ d = $$2 - $$4; printf "%-60s global route %7.3f  extracted %7.3f  difference %6.3f\n", $$1, $$2, $$4, d }' \
+	  | tee $(FIT_DIR)/slack.txt

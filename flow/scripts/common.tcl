@@ -1,4 +1,5 @@
 set build $::env(FLOW_BUILD)
+set flow_scripts [file normalize [file dirname [info script]]]
 source $build/settings.tcl
 file mkdir $build/reports
 
@@ -44,8 +45,12 @@ proc load_database {path} {
   source $::flow(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 
-  # clock wires are estimated on the layers that they are routed on
-  set_wire_rc -clock -layers $::clock_layers
+  # Each corner's layer, via and wire RC are fitted to the extraction of a routed layout
+  # (rc_fit.py), in place of the platform's nominal values: those read the long channel wires of
+  # run 9 at 0.79 of their extracted capacitance at the slow corner, Metal5 at half its value, and
+  # the wires' resistance at up to 5.8 times. Clock wires' placement estimates
+  # are fitted apart, since they run on Metal4 and Metal5 and the trunk on double width and spacing.
+  source $::flow_scripts/layer_rc.tcl
   set_dont_use $::flow(DONT_USE_CELLS)
 }
 
