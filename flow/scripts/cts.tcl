@@ -137,7 +137,9 @@ foreach channel $channels {
     continue
   }
   set buffer [odb::dbInst_create $block $buffer_master clk_channel_$index]
-  set net [odb::dbNet_create $block clk_channel_$index]
+  # the net is named apart from its buffer: a net and an instance of one name are not allowed in
+  # the netlist, and sign-off's timing left such nets unannotated
+  set net [odb::dbNet_create $block clk_channel_${index}_net]
   $net setSigType CLOCK
   foreach iterm $moved {
     $iterm disconnect
@@ -148,7 +150,7 @@ foreach channel $channels {
   $buffer setLocation $trunk_x [expr {($low + $high) / 2}]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType NETLIST
-  lappend tree_nets clk_channel_$index
+  lappend tree_nets clk_channel_${index}_net
   lappend channel_buffers [list $buffer $low $high]
   puts "cts: channel from y [format %.1f [ord::dbu_to_microns $low]] to [format %.1f [ord::dbu_to_microns $high]] um, [llength $moved] sinks on its own branch"
 }
@@ -297,8 +299,12 @@ detailed_placement
 global_connect
 hold_clock_network
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03
+# hold buffers sit on long wires too (hold22936 drove 367 fF in run 9)
+repair_design -match_cell_footprint
 detailed_placement
 optimize_mirroring
 check_placement -verbose

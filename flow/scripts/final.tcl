@@ -26,13 +26,12 @@ require_supplies
 keep_clock_gates
 check_clock_network
 
-# the tree step names each channel's branch net after its buffer, and a net and an instance of
-# one name are not allowed in the netlist; sign-off's timing left those nets unannotated
-foreach inst [[ord::get_db_block] getInsts] {
-  set output [$inst findITerm X]
-  if {[string match clk_channel_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
-      && [[$output getNet] getName] eq [$inst getName]} {
-    [$output getNet] rename [$inst getName]_net
+# a net and an instance of one name are not allowed in the netlist, and sign-off's timing leaves
+# such a net unannotated (the channel branch nets of run 9)
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "net [$net getName] has the name of an instance"
   }
 }
 

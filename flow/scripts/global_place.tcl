@@ -208,6 +208,53 @@ if {$select_copies != 12} {
 }
 puts "place: $select_copies byte select registers put beside the capture registers"
 
+# Units that serve the SRAM channels go where the channels open, at the column boundary, since
+# no signal layer crosses the SRAM column. Left to the placer, the plane buffer's write and request
+# registers and the classifier sat in the band at x = 400 to 500 um, and a path from a pb0/pb1
+# capture register to the classifier ran about 1.6 mm (run 9). The request logic is put between the
+# mouths of the two pb channels and the classifier between the mouths of the lower pb channel and
+# the upper fq channel, each as registers held at that point while global placement pulls their
+# logic after them.
+set mouths {}
+set below [$core yMin]
+set column_east 0
+set column {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] == [$core xMin]} {
+    lappend column [list [$box yMin] [$box yMax]]
+    set column_east [expr {max($column_east, [$box xMax])}]
+  }
+}
+foreach sram [lsort -integer -index 0 $column] {
+  lassign $sram low high
+  if {$low - $below > [ord::microns_to_dbu 60.0] && $low - $below < [ord::microns_to_dbu 200.0]} {
+    lappend mouths [expr {($below + $low) / 2}]
+  }
+  set below $high
+}
+if {[llength $mouths] != 4} {
+  error "[llength $mouths] SRAM channels found, 4 expected"
+}
+lassign $mouths fq_low fq_high pb_low pb_high
+set boundary_x [expr {$column_east + [ord::microns_to_dbu [expr {$macro_halo + 10.0}]]}]
+set unit_points [list \
+  {^u_plane_buffer\.(pack|request_)} [expr {($pb_low + $pb_high) / 2}] \
+  {^u_cube_classifier\.} [expr {($fq_high + $pb_low) / 2}]]
+foreach {pattern y} $unit_points {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [is_register $inst] && [$inst getPlacementStatus] ne "FIRM"} {
+      place_near $inst $boundary_x $y 0 120
+      incr held
+    }
+  }
+  if {!$held} {
+    error "no register matches $pattern"
+  }
+  puts "place: $held registers of $pattern held at [format %.1f [ord::dbu_to_microns $boundary_x]] [format %.1f [ord::dbu_to_microns $y]] um"
+}
+
 # timing-driven, so that a path's cells are not spread between the channel mouths. The weights
 # come from functional paths, with the scan enable held inactive, and the resizer's trial
 # buffering is dropped, since repair follows in the next stage. The scan chains are stitched only

@@ -28,6 +28,20 @@ set_case_analysis 0 [get_ports scan_en]
 repair_design -match_cell_footprint
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+
+# repair buffers whose output drives nothing (one in run 9); the tree's dummy loads are held
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && ![$net isDoNotTouch]} {
+    puts "global route: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 

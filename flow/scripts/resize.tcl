@@ -3,6 +3,22 @@ source [file dirname [info script]]/common.tcl
 load_stage 3_1_place_gp.odb
 set block [ord::get_db_block]
 
+# The channel interiors are blocked only to keep global placement from spreading the classifier
+# there. Repair and legalization may use them: the open rows along the SRAM pin edges held 40 to
+# 69% after placement in run 9, nearly half of their cells tie cells, and the buffers of the
+# channel wires have to go somewhere near them.
+set core [$block getCoreArea]
+set lifted 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMin] == [$core xMin]} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+if {$lifted != 4} {
+  error "$lifted channel blockages found, 4 expected"
+}
+
 # leaf-level clock gates: each gate is copied beside every group of up to 8 of its registers
 # within 100 um, so that the tree balances the gates together with the free registers.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
@@ -71,8 +87,12 @@ foreach net [get_nets *] {
 }
 puts "resize: $tree_buffers buffers in fanout trees"
 
-# slew, capacitance, fanout and long wires
+# slew, capacitance, fanout and long wires, then setup on the fitted estimates, so that long wires
+# are buffered before the tree and routing; setup in functional mode, since shift runs at 40 ns
 repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 global_connect
 require_supplies
 
