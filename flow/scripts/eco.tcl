@@ -68,9 +68,18 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-set clock_net_ids {}
-foreach net [sta::find_all_clk_nets] {
-  dict set clock_net_ids [$net getId] 1
+
+# Nets on a rule that widens their wires (the clock trunk) are routed again whole. Detailed
+# routing rewrites kept wires where it clears violations, and it left kept trunk nets open, with
+# a segment missing where the rewritten part ended, and reported no error.
+set wide_rules {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      dict set wide_rules [$rule getName] 1
+    }
+  }
 }
 set rerouted 0
 foreach net [$block getNets] {
@@ -79,12 +88,12 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  # Every clock net and every net with an antenna diode too. Kept, five clock nets of run 9 came
-  # out of the ECO open (a wire that no longer reached a pin, DRT-0206 on clk_channel_delay_11 in
-  # a second round), and detailed routing checks the connections only of the nets it routes.
-  if {[dict exists $clock_net_ids [$net getId]]} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [dict exists $wide_rules [$rule getName]]} {
     set touched 1
   }
+
+  # pins on a new, resized or moved cell, or an antenna diode
   foreach iterm [$net getITerms] {
     if {$touched || [dict exists $changed [[$iterm getInst] getName]]
         || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
