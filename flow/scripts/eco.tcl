@@ -110,9 +110,8 @@ set changed [dict size $changed]
 puts "eco: [dict size $before] cells before, $changed new, resized or moved, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/$env(ECO_TO)_congestion.rpt
 
-# an antenna diode changes no clock driver, so the clock nets are free while diodes go in; the
-# trunk net to the SRAM channels needed them (ODB-0373 on a dont_touch net). Diodes only, since
-# jumpers change wires that are kept.
+# an antenna diode changes no clock driver, so the clock nets are free while diodes go in
+# (ODB-0373 on a dont_touch net otherwise). Diodes only, since jumpers change wires that are kept.
 proc repair_antennas_on_clock_nets {args} {
   set held {}
   foreach net [sta::find_all_clk_nets] {
