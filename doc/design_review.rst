@@ -4,8 +4,9 @@ Cauca-VSE design review record
 The plan was reviewed before design work by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across the abutted edge and the corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing case, and the plan was
-corrected. A second review of the corrected plan added findings 10 to 13. The last column names the
-test or run that covers each finding. Bench runs are those of the top-level testbench, named by their
+corrected. A second review of the corrected plan added findings 10 to 13. Findings 14 to 19 come
+from the closure of the routed macro (run 9), where they kept setup, slew and capacitance open and
+two mutants alive. The last column names the test or run that covers each finding. Bench runs are those of the top-level testbench, named by their
 ``+test`` argument.
 
 .. list-table::
@@ -119,3 +120,52 @@ test or run that covers each finding. Bench runs are those of the top-level test
      - Every captured plane pushes an entry. Volume start and drop stay pending until an entry is
        accepted, and drop means any loss since the last accepted entry.
      - Bench run drop (volume boundary, refused entry).
+   * - 14
+     - Every stage before routing estimated wires with the platform's nominal RC, which read the
+       channel nets of run 9 at 0.79 of their extracted capacitance at the slow corner (Metal5 at
+       half) and wire resistance up to 5.8 times high. Global route saw -0.194 ns where extraction
+       of the same wires gave -1.709 ns, and the long channel wires reached routing unbuffered.
+     - high
+     - Layer, via and wire RC of each corner fitted to the extraction of run 9 (``make rc-fit``),
+       with sign-off's capacitance scale.
+     - ``make rc-fit`` on run 9: channel nets at 1.00 of their extracted capacitance, nets over 50 um
+       within 3%. Global-route slack of run 11 against its sign-off.
+   * - 15
+     - Placement repaired only slew, capacitance and fanout, and hold buffers went in after the last
+       slew repair. Single-strength buffers and gates drove the channel wires (1.35 ns and 1.93 ns a
+       stage at the slow corner), and a hold buffer drove 367 fF against 300.
+     - high
+     - Setup repair at placement and repair_design after hold repair, both on the fitted estimates.
+     - Sign-off slack and electrical checks of run 11.
+   * - 16
+     - The plane buffer's write and request registers and the classifier sat in the band at
+       x = 400 to 500 um, west of the channel mouths, so a corner byte from the pb0/pb1 channel and
+       a write request each crossed up to 2.5 mm in one cycle.
+     - medium
+     - Both are held at the column boundary between the channel mouths during global placement.
+     - ``make crossings`` before and after (runs 10 and 11): longest path from a capture register to
+       the classifier 2163 to 1612 um, classifier to FIFO 2534 to 1181 um.
+   * - 17
+     - Mutant 15 (the core reset's term of the dispatcher's lane gate enable stuck at 0) survived: no
+       bench check read a register behind that gate in the first cycle of a reset while a local
+       word waited for a credit, which is the case of finding 6.
+     - low
+     - The resets run asserts rst_n in each cycle of a STATUS read with a local word waiting.
+     - Mutant check, mutant 15 caught (tb/README.rst, Mutants).
+   * - 18
+     - Mutant 90 (the beam-0 term of the plane buffer's read-ahead stuck at 1) survives. It adds a
+       read-ahead at local beam 0 whose captures no cube uses, for any stream in the specified
+       format.
+     - low
+     - None in the design. The reason is given beside the bench's list of mutants.
+     - tb/README.rst, Mutants.
+   * - 19
+     - With the clock wires kept, detailed routing in the ECO rewrote four kept nets of the
+       double-width clock trunk and left each open, a Metal4 or Metal5 segment missing where its
+       rewritten part ended, without an error. One stayed open to the end, and a second round
+       stopped on it (DRT-0206). The ECO therefore routed every clock net again.
+     - medium
+     - The ECO routes again only the nets on a rule that widens wires (the 25 trunk nets), and keeps
+       every other clock wire. The 164 other kept nets that the router rewrote came out connected.
+     - ECO on run 9's routed database with a connectivity check of every net: no open net, routed
+       skew 0.589 ns against 0.591 ns with every clock net routed again. LVS at sign-off (run 11).

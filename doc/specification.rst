@@ -418,9 +418,30 @@ cube FIFO sits at the fq channels, the dispatcher between the FIFO and the lane,
 unit, fills the logic column from y = 410 to 1525 um around the chain block, and the north-east of
 the column above the seam SRAM holds only the lane's end and few cells.
 
-Each channel is blocked for placement but for five rows along each edge that holds SRAM pins. Those
-rows take the registers that capture the SRAM outputs and the buffers of the SRAM inputs, and every
-other cell stays in the logic column, so no path runs from one channel to another around the SRAMs.
+Each channel is blocked for global placement but for five rows along each edge that holds SRAM pins.
+Those rows take the registers that capture the SRAM outputs and the buffers of the SRAM inputs, and
+every other cell stays in the logic column, so no path runs from one channel to another around the
+SRAMs. The blockages are lifted after global placement, so that repair can put the buffers of the
+channel wires inside the channels.
+
+No signal layer crosses the SRAM column, so every path into a channel enters at its east end, at the
+column boundary. The units that serve the channels are placed there: during global placement the
+plane buffer's write and request registers are held at the column boundary midway between the mouths
+of the two pb channels, and the classifier's registers midway between the mouth of the lower pb
+channel and that of the upper fq channel, and the placer brings their logic after them. Placed free,
+both sat in the band at x = 400 to 500 um, and the paths from the channels to the classifier and
+from the classifier to the FIFO ran up to 2.5 mm (run 10, below).
+
+============================================== ================================ ================================
+Paths between units, placed design             units placed free (run 10)       units at the mouths (run 11)
+============================================== ================================ ================================
+pb capture registers to classifier             median 1650 um, longest 2163 um  median 1295 um, longest 1612 um
+return detector to plane buffer requests       median 534 um, longest 1315 um   median 628 um, longest 683 um
+classifier to cube FIFO                        median 1737 um, longest 2534 um  median 884 um, longest 1181 um
+============================================== ================================ ================================
+
+Lengths are Manhattan distances from pin to pin along the worst path to each endpoint at the slow
+corner (``make crossings``), so a path that leaves a channel through its mouth is longer in metal.
 
 West and east pins are on Metal3 at a pitch of 1.26 um (three tracks), from y = 746.34 um. Each east
 pin has the offset, layer and width of its west partner, in the order vx_credit, vx_valid,
@@ -455,7 +476,23 @@ one is then held out of timing repair (dont_touch), and each later stage stops i
 driver changes.
 
 Parasitics are extracted with the kit's rules and via resistances, and every capacitance is scaled
-by 1.12 for the slow corner and by 0.88 for the fast one, as sign-off's extraction does. The ECO
+by 1.12 for the slow corner and by 0.88 for the fast one, as sign-off's extraction does. The stages
+before routing estimate wires with layer, via and wire RC fitted to the extraction of a routed layout
+(``make rc-fit``), scaled in the same way, in place of the platform's nominal values.
+
+========= ============ ============ ============ ==============
+Layer     C (fF/um)    R (ohm/um)   Via below    R (ohm a cut)
+========= ============ ============ ============ ==============
+Metal2    0.1425       0.439        Via1         20.1
+Metal3    0.1633       0.442        Via2         20.1
+Metal4    0.1606       0.436        Via3         20.0
+Metal5    0.1861       0.440        Via4         20.1
+========= ============ ============ ============ ==============
+
+The values are typical, from the routed layout of run 9. Placement estimates take 0.1994 fF/um and
+1.37 ohm/um of Steiner length on signal nets and 0.1428 fF/um and 1.85 ohm/um on clock nets. The
+platform's values had read the channel nets at 0.79 of their extracted capacitance at the slow
+corner, with Metal5 at half of it, so the channel wires reached routing unbuffered. The ECO
 stage, the final report, the clock report and the views read the SPEF of each corner. The ECO
 repairs slew and capacitance with 10% margin, setup in functional mode with 0.1 ns and hold in both
 modes with 0.05 ns. It routes again the nets whose pins changed, every clock net and every net with
