@@ -37,12 +37,23 @@ foreach net [$block getNets] {
 # cover the difference from sign-off's timing of the same layout (correlation in the run record).
 remove_fillers
 global_route -start_incremental
-# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes
+# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes.
+# A buffer that goes in here has no parasitics on its new nets until they are routed, so the
+# repairs may only use the two largest buffers. In run 11 the ECO split the core reset's nets
+# after antenna diodes had put them over the fanout limit, with sg13g2_buf_1 and, once that was
+# barred, sg13g2_dlygate4sd3_1, which then drove up to 374 fF (1.47 and 2.14 ns) after routing.
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}
+set_dont_use $small_buffers
 set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+unset_dont_use $small_buffers
+
+# A net that repair_design splits keeps the extracted parasitics of the whole old net on its
+# first part until it is routed, so a path through the new buffer reads slower than it routes:
+# the ECO of run 11 left u_fq2's A_DIN[4] at -0.037 ns of hold after a margin of 0.05 ns.
+repair_timing -hold -hold_margin 0.1
 
 # only new and resized cells move to legalize
 set locked {}

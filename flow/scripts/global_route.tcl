@@ -25,7 +25,9 @@ report_stage 5_1_grt_before_repair
 # endpoints, most of them at SRAM inputs, took a legalization round of its own
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-repair_design -match_cell_footprint
+# with margins, since routing pushed nets that global route had repaired just to the limit over
+# it (hold buffers at 316 fF against 300, SRAM address pins at 0.66 ns against 0.595, run 11)
+repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 

@@ -19,6 +19,53 @@ if {$lifted != 4} {
   error "$lifted channel blockages found, 4 expected"
 }
 
+# Tie cells are shared: the floorplan gives every tied pin a tie cell of its own, 6,220 in run 11,
+# mostly on the reset pins of scan flops without a reset, and they were nearly half the cells in
+# the channels' open rows. Each tie cell now drives up to 8 pins within 20 um.
+set shared_ties 0
+foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $inst]
+      }
+    }
+  }
+  foreach group [split_groups $loads 8 20] {
+    set keeper [lindex $group 0 3]
+    set shared [[$keeper findITerm $port] getNet]
+    foreach load $group {
+      lassign $load x y iterm tie
+      if {$tie ne $keeper} {
+        $iterm disconnect
+        $iterm connect $shared
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set net [[$inst findITerm [expr {$name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr shared_ties
+  }
+}
+puts "resize: $shared_ties tie cells removed by sharing"
+
 # leaf-level clock gates: each gate is copied beside every group of up to 8 of its registers
 # within 100 um, so that the tree balances the gates together with the free registers.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
