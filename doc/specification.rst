@@ -492,11 +492,18 @@ Metal5    0.1861       0.440        Via4         20.1
 The values are typical, from the routed layout of run 9. Placement estimates take 0.1994 fF/um and
 1.37 ohm/um of Steiner length on signal nets and 0.1428 fF/um and 1.85 ohm/um on clock nets. The
 platform's values had read the channel nets at 0.79 of their extracted capacitance at the slow
-corner, with Metal5 at half of it, so the channel wires reached routing unbuffered. The ECO
-stage, the final report, the clock report and the views read the SPEF of each corner. The ECO
-repairs slew and capacitance with 10% margin, setup in functional mode with 0.1 ns and hold in both
-modes with 0.05 ns. It routes again the nets whose pins changed, every clock net and every net with
-an antenna diode, and keeps the other wires as extracted.
+corner, with Metal5 at half of it, so the channel wires reached routing unbuffered. Global route
+repairs slew and capacitance with 15% margin, since routing pushed nets repaired just to the limit
+over it.
+
+The ECO stage, the final report, the clock report and the views read the SPEF of each corner. The
+ECO repairs slew and capacitance with 10% margin and setup in functional mode with 0.1 ns, with
+sg13g2_buf_8 and sg13g2_buf_16 as its only buffers, since a new buffer's nets have no parasitics
+until they are routed. It repairs hold in both modes with 0.1 ns, since a split net keeps the old
+net's parasitics on its first part and reads slower than it routes. It routes again the nets whose
+pins changed, the 25 nets of the double-width clock trunk and every net with an antenna diode, and
+keeps the other wires as extracted. Detailed routing rewrote kept trunk wires and left them open
+without an error (run 9), while the other clock nets that it rewrote stayed connected.
 
 Integration rules
 -----------------

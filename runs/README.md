@@ -33,6 +33,9 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | run 9, global route | 9d1c6ed | 5_1_grt | 40,846 | 53.07% | -0.194 | -0.59 | -0.055 / -0.042 | 0 | - | 671,733 |
 | 2026-12-25 | run 9, one ECO round, per-corner extraction | 9000f2c | 6_final | 41,082 | 53.15% | -0.685 | -2.98 | +0.221 / +0.034 | 0 | 0 router markers | 674,255 |
 | 2026-12-25 | run 9, make signoff | 9000f2c | signoff (OPEN) | 41,082 | 53.15% | -0.685 | -2.98 | +0.221 / +0.034 | - | 0 (drc), lvs pass | 674,255 |
+| 2026-12-25 | run 10, fitted estimates, placement repair, units placed free | 709cf75 without the unit placement | 5_1_grt (stopped in detailed routing) | 42,241 | 53.73% | -0.347 at global route (functional mode) | -0.53 | -0.382 / -0.282 | 0 | - | 692,419 |
+| 2026-12-25 | run 11, units at the channel mouths, clock tree | d043f45 | 4_cts | 41,582 | 53.51% | -0.055 (functional mode) | -0.06 | +0.137 / -0.048 | - | - | 685,366 |
+| 2026-12-25 | run 11, global route | d043f45 | 5_1_grt | 41,754 | 53.55% | -0.117 (functional mode) | -0.36 | -0.047 / -0.146 | 0 | - | 686,856 |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
