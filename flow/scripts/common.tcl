@@ -11,6 +11,7 @@ set macro_halo 10.0
 
 proc read_libraries {} {
   define_corners slow fast
+  set ::rc_corners {slow fast}
   foreach lib $::flow(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
   }

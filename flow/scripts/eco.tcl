@@ -37,22 +37,73 @@ foreach net [$block getNets] {
 # cover the difference from sign-off's timing of the same layout (correlation in the run record).
 remove_fillers
 global_route -start_incremental
-# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes.
-# A buffer that goes in here has no parasitics on its new nets until they are routed, so the
-# repairs may only use the two largest buffers. In run 11 the ECO split the core reset's nets
-# after antenna diodes had put them over the fanout limit, with sg13g2_buf_1 and, once that was
-# barred, sg13g2_dlygate4sd3_1, which then drove up to 374 fF (1.47 and 2.14 ns) after routing.
-set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}
-set_dont_use $small_buffers
-set_case_analysis 0 [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $small_buffers
+# ECO_HOLD_ONLY: the second round, on the extraction of the first, repairs hold alone
+if {![info exists env(ECO_HOLD_ONLY)]} {
+  # setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes.
+  # A buffer that goes in here has no parasitics on its new nets until they are routed, so the
+  # repairs may only use the two largest buffers. In run 11 the ECO split the core reset's nets
+  # after antenna diodes had put them over the fanout limit, with sg13g2_buf_1 and, once that was
+  # barred, sg13g2_dlygate4sd3_1, which then drove up to 374 fF (1.47 and 2.14 ns) after routing.
+  set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}
+  set_dont_use $small_buffers
+  set_case_analysis 0 [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $small_buffers
+
+  # Drivers of pins still over the slew or capacitance limit go up one drive strength: repair_design
+  # left three of u_fq2's pins at 0.62 ns against 0.595 and a capture register at 317 fF (run 12).
+  # SRAM inputs count from 0.5 ns, since their limit is 0.595 ns at the slow corner and routing again
+  # took one of them from under it to 0.60 ns.
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  set names {}
+  foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [get_pins $name] slew_max] > 0.5} {
+        lappend names $name
+      }
+    }
+  }
+  set upsized {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+        || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> base size]} {
+      continue
+    }
+    foreach bigger {2 4 8 16} {
+      if {$bigger > $size && [[ord::get_db] findMaster $base$bigger] ne "NULL"} {
+        puts "eco: [$inst getName] from $base$size to $base$bigger"
+        replace_cell [$inst getName] $base$bigger
+        dict set upsized [$inst getName] 1
+        break
+      }
+    }
+  }
+}
 
 # A net that repair_design splits keeps the extracted parasitics of the whole old net on its
 # first part until it is routed, so a path through the new buffer reads slower than it routes:
-# the ECO of run 11 left u_fq2's A_DIN[4] at -0.037 ns of hold after a margin of 0.05 ns.
+# u_fq2's data inputs ended at -0.037 ns of hold after a margin of 0.05 ns (run 11) and at
+# -0.018 ns after 0.1 ns (run 12). A margin of 0.2 ns took 3,408 hold buffers, so a second round
+# on the first round's extraction repairs what routing leaves.
 repair_timing -hold -hold_margin 0.1
 
 # only new and resized cells move to legalize

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 proc read_libraries {} {
   set corner $::env(VIEWS_CORNER)
   define_corners $corner
+  set ::rc_corners [list $corner]
   foreach lib $::flow([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
