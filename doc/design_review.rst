@@ -4,10 +4,11 @@ Cauca-VSE design review record
 The plan was reviewed before design work by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across the abutted edge and the corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing case, and the plan was
-corrected. A second review of the corrected plan added findings 10 to 13. Findings 14 to 19 come
-from the closure of the routed macro (run 9), where they kept setup, slew and capacitance open and
-two mutants alive. The last column names the test or run that covers each finding. Bench runs are those of the top-level testbench, named by their
-``+test`` argument.
+corrected. A second review of the corrected plan added findings 10 to 13. Findings 14 to 20 come
+from the closure of the routed macro (runs 9 to 12), where they kept setup, slew and capacitance
+open, left an ECO wire open or kept two mutants alive. The last column names the test or run that
+covers each finding. Bench runs are those of the top-level testbench, named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +130,15 @@ two mutants alive. The last column names the test or run that covers each findin
      - Layer, via and wire RC of each corner fitted to the extraction of run 9 (``make rc-fit``),
        with sign-off's capacitance scale.
      - ``make rc-fit`` on run 9: channel nets at 1.00 of their extracted capacitance, nets over 50 um
-       within 3%. Global-route slack of run 11 against its sign-off.
+       within 3%. Sign-off of run 13 (``make signoff``).
    * - 15
      - Placement repaired only slew, capacitance and fanout, and hold buffers went in after the last
        slew repair. Single-strength buffers and gates drove the channel wires (1.35 ns and 1.93 ns a
        stage at the slow corner), and a hold buffer drove 367 fF against 300.
      - high
      - Setup repair at placement and repair_design after hold repair, both on the fitted estimates.
-     - Sign-off slack and electrical checks of run 11.
+     - Sign-off slack and electrical checks of run 13, which also cover the ECO's buffers and
+       hold round.
    * - 16
      - The plane buffer's write and request registers and the classifier sat in the band at
        x = 400 to 500 um, west of the channel mouths, so a corner byte from the pb0/pb1 channel and
@@ -168,4 +170,15 @@ two mutants alive. The last column names the test or run that covers each findin
      - The ECO routes again only the nets on a rule that widens wires (the 25 trunk nets), and keeps
        every other clock wire. The 164 other kept nets that the router rewrote came out connected.
      - ECO on run 9's routed database with a connectivity check of every net: no open net, routed
-       skew 0.589 ns against 0.591 ns with every clock net routed again. LVS at sign-off (run 11).
+       skew 0.589 ns against 0.591 ns with every clock net routed again. LVS at sign-off (run 13).
+   * - 20
+     - The ECO times new buffers' nets without parasitics, and a split net keeps the old net's
+       parasitics on its first part. Its sg13g2_buf_1 fanout buffers on the core reset's nets (put
+       over the fanout limit by antenna diodes) drove up to 374 fF after routing (-0.864 ns, run
+       11), and a path through a new buffer routed faster than its hold repair saw (-0.018 ns at
+       u_fq2 A_DIN[8], run 12).
+     - high
+     - The ECO buffers only with sg13g2_buf_8 and sg13g2_buf_16, upsizes the drivers of pins left
+       over a limit and of SRAM inputs over 0.5 ns, and repairs hold a second time on the
+       extraction of its own result.
+     - Sign-off slack and electrical checks of run 13.

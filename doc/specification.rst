@@ -56,27 +56,27 @@ chosen at the first synthesis as the count nearest the planned 31,000 placed cel
 14,500 cells). The LANES register reports it.
 
 The plan's 31,000 placed cells counted the logic and an allowance for scan, clock and repair. At
-one lane the routed macro holds about 41,100 cells, and the table gives them by the step that added
-them (``make cell-count`` on run 9). Every flop of the kit has an asynchronous reset, which the
-synchronous design holds inactive with a tie cell of its own, and the SRAMs' unused BIST, mask and
-port-B pins are tied as well, so the tie cells alone are 15% of the count. The corrected planned
-size is therefore about 41,000 placed cells at one lane.
+one lane the routed macro holds about 38,400 cells, and the table gives them by the step that added
+them (``make cell-count`` on run 13). Every flop of the kit has an asynchronous reset, which the
+synchronous design holds inactive with a tie cell, and the SRAMs' unused BIST, mask and port-B pins
+are tied as well. Each tie cell drives up to 8 pins within 20 um, and the tie cells are 6.5% of the
+count. The corrected planned size is therefore about 38,000 placed cells at one lane.
 
 ============================================= ========== ==========
-Placed cells, run 9                           Cells      Area (um2)
+Placed cells, run 13                          Cells      Area (um2)
 ============================================= ========== ==========
-synthesized logic and registers               26,655     483,585
-tie cells                                     6,220      45,142
-clock tree, gate copies and gate drivers      2,276      65,163
-placement and timing repair buffers           4,548      60,576
-hold buffers                                  1,127      18,360
-antenna diodes                                254        1,383
-maximum-capacitance buffers                   2          47
-total, without fill                           41,082     674,255
+synthesized logic and registers               26,655     483,534
+tie cells                                     2,495      18,108
+clock tree, gate copies and gate drivers      3,050      76,972
+placement and timing repair buffers           4,589      63,366
+hold buffers                                  1,443      23,564
+antenna diodes                                189        1,029
+maximum-capacitance buffers                   3          71
+total, without fill                           38,424     666,643
 ============================================= ========== ==========
 
-Of these, 235 dummy loads that the tree builder adds for balance and 1 repair buffer drive
-nothing, and 4,497 tie cells each hold one RESET_B pin where one cell could hold several.
+Of these, 212 dummy loads that the tree builder adds for balance and 2 buffers that the ECO added
+drive nothing.
 
 The RTL was frozen at commit 318a413. A later change needs a reason from a report, a review or a
 failing test. One change followed, for a sign-off timing report: the plane buffer's byte and bank
@@ -408,15 +408,16 @@ holds no SRAM and carries every west and east pin. The seam SRAM stands north of
 logic column with its pins facing the band. The logic column lies east of the SRAM column, whose
 boundary with its keep-out is at x = 809.84 um.
 
-In the routed layout each unit lies between the memories and pins that it serves (run 9, cells
+In the routed layout each unit lies between the memories and pins that it serves (run 13, cells
 given to a unit by name or by the unit of most cells on their nets). 90% of the vertex chain's
-6,309 cells and of the stream tap's 2,407 lie in the band at the west and east pins (y = 369 to
-1026 um). 90% of the plane buffer's 3,731 cells lie in the two pb channels and between them and the
-classifier (x = 67 to 814 um), and 90% of the classifier's 977 in the band between pb3 and fq0. The
-cube FIFO sits at the fq channels, the dispatcher between the FIFO and the lane, and the AXI slave
-(5,366 cells) over the south pins within y = 28 to 437 um. The lane, with 14,865 cells the largest
-unit, fills the logic column from y = 410 to 1525 um around the chain block, and the north-east of
-the column above the seam SRAM holds only the lane's end and few cells.
+6,207 cells and of the stream tap's 2,116 lie in the band at the west and east pins (y = 558 to
+1219 um). 90% of the plane buffer's 2,764 cells lie in the two pb channels and at the column
+boundary between their mouths (x = 69 to 901 um, y = 1215 to 1820 um), and 90% of the classifier's
+822 at the column boundary at band level (x = 702 to 925 um, y = 830 to 917 um). The cube FIFO sits
+at the fq channels, the dispatcher between the FIFO and the lane, and the AXI slave (5,407 cells)
+over the south pins within y = 28 to 652 um. The lane, with 13,938 cells the largest unit, fills the
+logic column from y = 157 to 1344 um around the chain block, and the north-east of the column above
+the seam SRAM holds only the lane's end and few cells.
 
 Each channel is blocked for global placement but for five rows along each edge that holds SRAM pins.
 Those rows take the registers that capture the SRAM outputs and the buffers of the SRAM inputs, and
@@ -499,8 +500,10 @@ over it.
 The ECO stage, the final report, the clock report and the views read the SPEF of each corner. The
 ECO repairs slew and capacitance with 10% margin and setup in functional mode with 0.1 ns, with
 sg13g2_buf_8 and sg13g2_buf_16 as its only buffers, since a new buffer's nets have no parasitics
-until they are routed. It repairs hold in both modes with 0.1 ns, since a split net keeps the old
-net's parasitics on its first part and reads slower than it routes. It routes again the nets whose
+until they are routed. The drivers of pins still over a slew or capacitance limit, and of SRAM
+inputs over 0.5 ns against their limit of 0.595 ns at the slow corner, then go up one drive
+strength. It repairs hold in both modes with 0.2 ns, since a split net keeps the old net's
+parasitics on its first part and reads slower than it routes. It routes again the nets whose
 pins changed, the 25 nets of the double-width clock trunk and every net with an antenna diode, and
 keeps the other wires as extracted. Detailed routing rewrote kept trunk wires and left them open
 without an error (run 9), while the other clock nets that it rewrote stayed connected.

@@ -177,8 +177,8 @@ allowed, functional setup on the flow's extraction was +0.186 ns, but hold at th
 -0.037 ns at u_fq2's A_DIN[4]: a net split by a new buffer keeps the whole old net's parasitics on its
 first part until routed, so the hold repair saw that path slower than it routed. The five SRAM
 address pins over the slew limit and five hold buffers at 300 to 316 fF had been repaired at global
-route just to the limit. The flow now repairs slew and capacitance at global route with 15% margin
-and hold in the ECO with 0.1 ns.
+route just to the limit. Run 12 repairs slew and capacitance at global route with 15% margin and
+hold in the ECO with 0.1 ns.
 
 Tie cells
 ---------
@@ -188,3 +188,32 @@ core), mostly sg13g2_tiehi on the reset pins of scan flops without a reset. With
 estimates the tree and repairs had grown, and run 11's routed utilization was 53.64%, outside the
 0.5-point band of check-floorplan-final. The placement stage now lets each tie cell drive up to 8
 pins within 20 um, which removes 3,725 of them.
+
+Run 12
+------
+
+Run 12 adds the shared tie cells, the margins at global route and the ECO's larger buffers to run
+11, from the same global placement. Functional setup was -0.084 ns after the tree and -0.057 ns at
+global route, and 6 slew and 11 capacitance misses reached the ECO (21 and 23 in run 11). The open
+rows along the SRAM edges held 31 to 52% after placement, 82 to 101 of their cells tie cells.
+Sign-off's slack and clocks checks passed on the ECO's result, electrical did not::
+
+    FAIL  electrical   15 of 19 items passed, 32 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst u_cube_fifo.u_fq2.u_macro/B_MEN 0.6229 ns (at most 0.5952), u_cube_fifo.u_fq2.u_macro/B_REN 0.6227 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_plane_buffer.gen_capture[1].word[44]$_SDFF_PN0_/Q 316.7 fF (at most 300)
+    PASS  slack        30 of 30 items passed, 32 s
+    PASS  clocks       16 of 16 items passed, 70 s
+
+repair_design had left all four unchanged: the two u_fq2 pins hang on one sg13g2_buf_4 over
+0.25 pF, and the capture register is a sg13g2_sdfrbpq_1. The ECO now takes the driver of every pin
+still over a limit up one drive strength. A second ECO with that step fixed those four, but
+B_ADDR[6], at 0.584 ns before the ECO, came out at 0.5977 ns, and hold at the slow corner missed by
+0.018 ns at u_fq2's A_DIN[8]::
+
+    FAIL  electrical   17 of 19 items passed, 33 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_cube_fifo.u_fq2.u_macro/B_ADDR[6] 0.5977 ns (at most 0.5952)
+    FAIL  slack        28 of 30 items passed, 33 s
+            fail hold/func/slow_1p08V_125C: -0.017779 ns (at least 0), u_cube_fifo.write_data[72]$_SDFFE_PN0P_/Q to u_cube_fifo.u_fq2.u_macro/A_DIN[8]; 1 of 10189 endpoints miss, by 0.01778 ns in all
+
+The ECO therefore also upsizes the drivers of SRAM inputs over 0.5 ns, and repairs hold with
+0.2 ns.

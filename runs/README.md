@@ -36,6 +36,11 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | run 10, fitted estimates, placement repair, units placed free | 709cf75 without the unit placement | 5_1_grt (stopped in detailed routing) | 42,241 | 53.73% | -0.347 at global route (functional mode) | -0.53 | -0.382 / -0.282 | 0 | - | 692,419 |
 | 2026-12-25 | run 11, units at the channel mouths, clock tree | d043f45 | 4_cts | 41,582 | 53.51% | -0.055 (functional mode) | -0.06 | +0.137 / -0.048 | - | - | 685,366 |
 | 2026-12-25 | run 11, global route | d043f45 | 5_1_grt | 41,754 | 53.55% | -0.117 (functional mode) | -0.36 | -0.047 / -0.146 | 0 | - | 686,856 |
+| 2026-12-25 | run 11, one ECO round (flow extraction, functional mode) | d043f45 | 6_final | 41,957 | 53.64% | +0.186 after the ECO's buffers were limited to sg13g2_buf_8 and _16 | 0 | -0.060 / -0.037 | 0 | 0 router markers | 689,427 |
+| 2026-12-25 | run 11, `signoff run --only slack,clocks,electrical` | d043f45 | signoff (FAIL, ECO with sg13g2_buf_1) | 41,957 | 53.64% | -0.864 (core reset tree) | -20.45 | - / +0.006 | - | - | 689,427 |
+| 2026-12-25 | run 12, shared tie cells, clock tree | 9e21f5b | 4_cts | 37,778 | 52.60% | -0.084 (functional mode) | -0.09 | +0.146 / -0.026 | - | - | 657,199 |
+| 2026-12-25 | run 12, global route | 9e21f5b | 5_1_grt | 38,028 | 52.71% | -0.057 (functional mode) | -0.10 | -0.088 / -0.154 | 0 | - | 660,523 |
+| 2026-12-25 | run 12, `signoff run --only slack,clocks,electrical` | 9e21f5b | signoff (FAIL on 3 slew and 1 capacitance pins) | - | 52.9% | +0.148 | 0 | +0.013 (fast) | - | - | - |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
