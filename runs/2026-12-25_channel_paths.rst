@@ -14,9 +14,8 @@ Every stage before routing estimated wires with the platform's nominal layer RC 
 ``make rc-fit`` (flow/scripts/rc_fit.tcl and rc_fit.py) compares, net by net on the routed layout
 of run 9 (5_2_route, commit 9000f2c), the placement and global-route estimates with the SPEF
 extracted from the same wires, and fits each layer's capacitance and resistance and each via's
-resistance to the routed lengths by least squares. Resistance is fitted over all 41,038 nets, and
-the fit for the 5,363 nets with a pin in an SRAM channel differs by under 9%. The fit, typical
-corner::
+resistance to the routed lengths by least squares, over all 41,038 nets. A fit to the 5,363 nets
+with a pin in an SRAM channel alone differs from it by under 9%. The fit, typical corner::
 
     all nets: capacitance rms error 4.72 fF, resistance rms error 1.0 ohm
       Metal2       562.7 mm  C 0.1425 fF/um  R 0.4391 ohm/um
@@ -217,3 +216,47 @@ B_ADDR[6], at 0.584 ns before the ECO, came out at 0.5977 ns, and hold at the sl
 
 The ECO therefore also upsizes the drivers of SRAM inputs over 0.5 ns, and repairs hold with
 0.2 ns.
+
+Run 13, sign-off
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of 6e20621 with an empty build
+folder. Every stage up to global route gave the same reports as run 12, and the flow took 44 minutes
+from synthesis to the final stage (4 threads, 8 for routing). The sign-off command ended::
+
+    PASS  electrical   19 of 19 items passed, 45 s
+    PASS  slack        30 of 30 items passed, 45 s
+    PASS  clocks       16 of 16 items passed, 93 s
+    PASS  lvs          12 of 12 items passed, 434 s
+    PASS  gatesim      18 of 18 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1013 s
+    SIGNOFF PASS cauca_vse: 30 passed; not applicable: frozen, levels, faults, record
+
+=================================== ================== ==================
+Slow corner unless stated           run 9 (9000f2c)    run 13 (6e20621)
+=================================== ================== ==================
+setup, functional mode              -0.685 ns          +0.153 ns
+hold, fast corner                   +0.034 ns          +0.100 ns
+slew and capacitance misses         29 and 24          0 and 0
+clk skew / insertion (routed)       0.591 / 2.399 ns   0.449 / 2.476 ns
+clock-pin slew, typical             67.8 ps            76.6 ps
+placed cells                        41,082             38,424
+utilization                         53.15%             52.9%
+power, sustained workload           31.5 mW            33.1 mW
+=================================== ================== ==================
+
+The worst setup path now runs from a pb0 byte-select copy to the classifier's cube_case[5]. The
+ECO's first round put in 21 buffers and 317 hold buffers and upsized seven drivers, and its second
+round 7 hold buffers. Every project check passed in the same run: check-floorplan-final (52.9%),
+scan-shift, four-state, check-pins, check-current-density (0.674 of the limit), clock-report-final,
+check-ports (models within 37 ps), row-timing and row-sim-gate.
+
+runs/signoff.csv was then committed (a0bcb7e), and ``signoff run --release`` on a clean checkout of
+that commit, reading run 13's build folder, ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cauca_vse: 31 passed; not applicable: frozen, levels, faults
+
+Not done: metal density is not checked and the GDS has no fill, two buffers that the ECO added drive
+nothing, and the global-route estimate still misses the extracted slack of run 9's 20 worst
+endpoints by 0.30 ns on average (above).

@@ -41,6 +41,9 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | run 12, shared tie cells, clock tree | 9e21f5b | 4_cts | 37,778 | 52.60% | -0.084 (functional mode) | -0.09 | +0.146 / -0.026 | - | - | 657,199 |
 | 2026-12-25 | run 12, global route | 9e21f5b | 5_1_grt | 38,028 | 52.71% | -0.057 (functional mode) | -0.10 | -0.088 / -0.154 | 0 | - | 660,523 |
 | 2026-12-25 | run 12, `signoff run --only slack,clocks,electrical` | 9e21f5b | signoff (FAIL on 3 slew and 1 capacitance pins) | - | 52.9% | +0.148 | 0 | +0.013 (fast) | - | - | - |
+| 2026-12-25 | run 13, make signoff from an empty build folder, global route | 6e20621 | 5_1_grt | 38,028 | 52.71% | -0.057 (functional mode, same as run 12) | -0.10 | -0.088 / -0.154 | 0 | - | 660,523 |
+| 2026-12-25 | run 13, make signoff from an empty build folder | 6e20621 | signoff (PASS) | 38,424 | 52.9% | +0.153 | 0 | +0.299 / +0.100 | 0 | 0 (drc), lvs pass | 666,643 |
+| 2026-12-25 | run 13, `signoff run --release` on the record commit | a0bcb7e | release (PASS) | 38,424 | 52.9% | +0.153 | 0 | +0.299 / +0.100 | - | 0 (drc), lvs pass | 666,643 |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
