@@ -257,6 +257,7 @@ that commit, reading run 13's build folder, ended::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS cauca_vse: 31 passed; not applicable: frozen, levels, faults
 
-Not done: metal density is not checked and the GDS has no fill, two buffers that the ECO added drive
+Not done: the release run notes that the kit's extra DRC rules were not run, since the macro has
+over 10,000 cells. Metal density is not checked and the GDS has no fill, two buffers that the ECO added drive
 nothing, and the global-route estimate still misses the extracted slack of run 9's 20 worst
 endpoints by 0.30 ns on average (above).
