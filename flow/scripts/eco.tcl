@@ -38,64 +38,91 @@ foreach net [$block getNets] {
 # cover the difference from sign-off's timing of the same layout (correlation in the run record).
 remove_plain_fill
 global_route -start_incremental
-# ECO_HOLD_ONLY: the second round, on the extraction of the first, repairs hold alone
-if {![info exists env(ECO_HOLD_ONLY)]} {
-  # setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes.
-  # A buffer that goes in here has no parasitics on its new nets until they are routed, so the
-  # repairs may only use the two largest buffers. In run 11 the ECO split the core reset's nets
-  # after antenna diodes had put them over the fanout limit, with sg13g2_buf_1 and, once that was
-  # barred, sg13g2_dlygate4sd3_1, which then drove up to 374 fF (1.47 and 2.14 ns) after routing.
-  set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}
-  set_dont_use $small_buffers
-  set_case_analysis 0 [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  unset_dont_use $small_buffers
 
-  # Drivers of pins still over the slew or capacitance limit go up one drive strength: repair_design
-  # left three of u_fq2's pins at 0.62 ns against 0.595 and a capture register at 317 fF (run 12).
-  # SRAM inputs count from 0.5 ns, since their limit is 0.595 ns at the slow corner and routing again
-  # took one of them from under it to 0.60 ns.
-  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
-  set names {}
-  foreach line [split $violators \n] {
-    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+# setup is repaired in functional mode, since shift runs at 40 ns; hold covers both modes.
+# A buffer that goes in here has no parasitics on its new nets until they are routed, so the
+# repairs may only use the two largest buffers. In run 11 the ECO split the core reset's nets
+# after antenna diodes had put them over the fanout limit, with sg13g2_buf_1 and, once that was
+# barred, sg13g2_dlygate4sd3_1, which then drove up to 374 fF (1.47 and 2.14 ns) after routing.
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate*}
+set_dont_use $small_buffers
+set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# A logic gate whose stage on a path under 0.3 ns takes over 0.5 ns drives a long wire, and gets a
+# sg13g2_buf_8 beside it. repair_timing cannot rebuffer on extracted parasitics (RSZ-0075), and
+# the kit has sg13g2_o21ai at one drive strength only: in run 18 two of them drove 97 and 138 fF
+# across the classifier's channel, and the path missed by 9 ps with the fill grounded.
+set driven {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.3] {
+  set points [get_property $path points]
+  for {set index 2} {$index < [llength $points]} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    set delay [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $pin direction] ne "output" || $delay <= 0.5 || [get_property $lib_cell is_buffer]
+        || [dict exists $driven [get_full_name $pin]] || [[sta::sta_to_db_inst $cell] isDoNotTouch]
+        || [[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+      continue
+    }
+    dict set driven [get_full_name $pin] [format %.3f $delay]
+  }
+}
+dict for {name delay} $driven {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  lassign [$inst getLocation] x y
+  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "eco: $name ([[$inst getMaster] getName]) took $delay ns and drives net $net through a new sg13g2_buf_8"
+}
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $small_buffers
+
+# Drivers of pins still over the slew or capacitance limit go up one drive strength: repair_design
+# left three of u_fq2's pins at 0.62 ns against 0.595 and a capture register at 317 fF (run 12).
+# SRAM inputs count from 0.5 ns, since their limit is 0.595 ns at the slow corner and routing again
+# took one of them from under it to 0.60 ns.
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+set names {}
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend names $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [get_pins $name] slew_max] > 0.5} {
       lappend names $name
     }
   }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [get_pins $name] slew_max] > 0.5} {
-        lappend names $name
-      }
-    }
+}
+set upsized {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
-  set upsized {}
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if {$pin eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
-        || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> base size]} {
-      continue
-    }
-    foreach bigger {2 4 8 16} {
-      if {$bigger > $size && [[ord::get_db] findMaster $base$bigger] ne "NULL"} {
-        puts "eco: [$inst getName] from $base$size to $base$bigger"
-        replace_cell [$inst getName] $base$bigger
-        dict set upsized [$inst getName] 1
-        break
-      }
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+      || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> base size]} {
+    continue
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster $base$bigger] ne "NULL"} {
+      puts "eco: [$inst getName] from $base$size to $base$bigger"
+      replace_cell [$inst getName] $base$bigger
+      dict set upsized [$inst getName] 1
+      break
     }
   }
 }
