@@ -506,9 +506,12 @@ ECO's SPEF is that of the layout as the fill stage will fill it, with the fill o
 functional mode with 0.1 ns, with sg13g2_buf_8 and sg13g2_buf_16 as its only buffers, since a new
 buffer's nets have no parasitics until they are routed. The drivers of pins still over a slew or
 capacitance limit, and of SRAM inputs over 0.5 ns against their limit of 0.595 ns at the slow
-corner, then go up one drive strength. It repairs hold in both modes with 0.1 ns, and a second round
-repairs hold alone on the extraction of the first, since a split net keeps the old net's parasitics
-on its first part and reads slower than it routes. A buffer left driving only antenna diodes is
+corner, then go up one drive strength. A logic gate whose stage takes over 0.5 ns on a path with
+less than 0.3 ns of setup slack drives a long wire, and gets a sg13g2_buf_8 beside it (eco_drive),
+since repair_timing cannot rebuffer on extracted parasitics (RSZ-0075) and the kit has some gates,
+sg13g2_o21ai among them, at one drive strength only. It repairs hold in both modes with 0.1 ns. A
+second round repeats all of it on the extraction of the first, since a split or buffered net keeps
+the old net's parasitics until it is routed and reads slower or faster than it routes. A buffer left driving only antenna diodes is
 removed and the diodes go back to its input net, since repair counts diodes in a net's fanout and
 sign-off does not. Decap cells within 40 um of a new or resized cell come out while the new cells
 are legalized, and each returns to its own place where that is still free, so no decap cell stands
@@ -578,8 +581,10 @@ The macro is handed over filled on every layer but TopMetal2, which is the chip'
   13), and a decap cell's Activ covers 50% of its area against 24 to 37% for a plain fill cell.
   Narrower gaps lie among the logic and keep plain fill, so that repair and ECO cells find room.
 * Activ and GatPoly fill go into the top cell of the GDS alone, since the technology LEF has neither
-  layer, and only where no cell lies, 1.6 um from every cell and 0.5 um inside the outline: squares
-  of 4, 2 and 1 um of Activ, then GatPoly in what is left, 1.1 um from the Activ fill.
+  layer, and only where no cell lies, 1.6 um from every cell and 0.5 um inside the outline. Tiles
+  of 5 um each hold a 3.4 um Activ square, the size of the kit's own Activ fill, and a GatPoly bar
+  of 0.8 by 3.4 um 0.4 um beside it, so that no GatPoly fill crosses Activ fill. Activ squares of
+  2 and 1 um take what is left.
 
 The extraction behind sign-off's timing and the views does not see the fill. The final layout of
 run 13, extracted with a trial metal fill and without it, gave SPEFs that differ in their date line

@@ -12,11 +12,16 @@ GATPOLY_FILL = (5, 22)
 CELL_SPACE = 1.6
 OUTLINE_SPACE = 0.5
 
-# squares of each size in turn, largest first, with each size's spacing
-ACTIV_SQUARES = [(4.0, 1.0), (2.0, 0.6), (1.0, 0.6)]
-GATPOLY_SQUARES = [(2.0, 0.8), (1.0, 0.8)]
-# GatPoly fill to Activ fill (GFil.d)
-GATPOLY_TO_ACTIV = 1.1
+# Activ and GatPoly fill in tiles of 5 um: a 3.4 um Activ square, as the kit's own Activ fill
+# pattern draws it, and a 0.8 um GatPoly bar beside it. The kit's rules set no spacing between
+# the two fill layers; 0.4 um keeps them apart, so that no GatPoly fill crosses Activ fill (GFil.j).
+TILE = 5.0
+ACTIV_SQUARE = 3.4
+GATPOLY_BAR = 0.8
+FILL_TO_FILL = 0.4
+
+# the rest of the free area takes smaller Activ squares, each size with its spacing
+ACTIV_SQUARES = [(2.0, 0.6), (1.0, 0.6)]
 
 layout = pya.Layout()
 layout.read(gds)
@@ -51,6 +56,26 @@ def squares(area, size, space):
     return grid.inside(area)
 
 
+def tiles(area):
+    pitch = um(TILE)
+    width = um(ACTIV_SQUARE + FILL_TO_FILL + GATPOLY_BAR)
+    height = um(ACTIV_SQUARE)
+    box = area.bbox()
+    spots = pya.Region()
+    for x in range(box.left, box.right - width + 1, pitch):
+        for y in range(box.bottom, box.top - height + 1, pitch):
+            spots.insert(pya.Box(x, y, x + width, y + height))
+    activ = pya.Region()
+    gatpoly = pya.Region()
+    for spot in spots.inside(area).each():
+        left = spot.bbox().left
+        bottom = spot.bbox().bottom
+        activ.insert(pya.Box(left, bottom, left + um(ACTIV_SQUARE), bottom + height))
+        bar = left + um(ACTIV_SQUARE + FILL_TO_FILL)
+        gatpoly.insert(pya.Box(bar, bottom, bar + um(GATPOLY_BAR), bottom + height))
+    return activ, gatpoly
+
+
 def fill(area, sizes):
     placed = pya.Region()
     left = area.dup()
@@ -61,8 +86,8 @@ def fill(area, sizes):
     return placed
 
 
-activ = fill(free, ACTIV_SQUARES)
-gatpoly = fill(free - activ.sized(um(GATPOLY_TO_ACTIV)), GATPOLY_SQUARES)
+activ, gatpoly = tiles(free)
+activ += fill(free - (activ + gatpoly).sized(um(ACTIV_SQUARES[0][1])), ACTIV_SQUARES)
 
 for (number, datatype), region in ((ACTIV_FILL, activ), (GATPOLY_FILL, gatpoly)):
     top.shapes(layout.layer(number, datatype)).insert(region)
