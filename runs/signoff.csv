@@ -4,15 +4,15 @@ cauca_vse,bench_sample_rate_pct,100
 cauca_vse,bench_stream_latency_cycles,3
 cauca_vse,bench_vertex_latency_cycles,3
 cauca_vse,bench_vertex_rate_pct,100
-cauca_vse,cell_area_um2,676392
+cauca_vse,cell_area_um2,676739
 cauca_vse,core_area_um2,3.10818e+06
 cauca_vse,die_area_um2,3.21765e+06
 cauca_vse,excepted_endpoints,0
 cauca_vse,exceptions,2
-cauca_vse,hold_slack_ns,0.023589
+cauca_vse,hold_slack_ns,0.024406
 cauca_vse,period_ns,8.695
-cauca_vse,power_mw,32.7863
-cauca_vse,setup_slack_ns,0.410572
+cauca_vse,power_mw,32.7882
+cauca_vse,setup_slack_ns,0.417003
 cauca_vse,synth_cells,32728
 cauca_vse,timed_endpoints,20782
-cauca_vse,wire_length_um,2.639e+06
+cauca_vse,wire_length_um,2.6396e+06
