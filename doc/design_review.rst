@@ -7,7 +7,8 @@ plans, and the design's own hazards. Each fault below was shown with a failing c
 corrected. A second review of the corrected plan added findings 10 to 13. Findings 14 to 20 come
 from the closure of the routed macro (runs 9 to 12), where they kept setup, slew and capacitance
 open, left an ECO wire open or kept two mutants alive. Findings 21 to 23 come from reading release
-1.1 as a layout for tape-out (runs 13 to 18). The last column names the test or run that
+1.1 as a layout for tape-out (runs 13 to 18), and findings 24 and 25 from the checks of run 18.
+The last column names the test or run that
 covers each finding. Bench runs are those of the top-level testbench, named by their ``+test``
 argument.
 
@@ -193,9 +194,8 @@ argument.
      - The macro carries its fill on Metal1 to TopMetal1, Activ and GatPoly, and the chip places
        none inside the outline but on TopMetal2. The ECO repairs on an extraction with the fill
        grounded, and the fill keeps up to 1.0 um from wires on the routing layers.
-     - ``make fill-timing`` at every corner and mode (run 18: met but for setup at the slow corner,
-       -0.009 ns with the fill grounded, listed in signoff/pending), and the density rules at
-       sign-off (run 18).
+     - ``make fill-timing`` at every corner and mode (run 19: met, worst setup +0.184 ns at the slow
+       corner with the fill grounded), and the density rules at sign-off (run 19).
    * - 22
      - The layout had no spare gates or flops, so any change of the function needed new base
        layers. A first placement of spare groups by a greedy cover left a row point 187 um from the
@@ -205,7 +205,7 @@ argument.
      - Groups of two NAND2, two NOR2, two inverters, a mux, an AND-OR, a buffer, a scan flop with
        reset and a tie cell on a 230 um hexagonal lattice, with a group added wherever a row point
        is over 140 um from one. Spare clock pins are left out of the clock report.
-     - ``make check-floorplan-final`` in run 18: 82 groups, every row point within 139 um of one.
+     - ``make check-floorplan-final`` in run 19: 82 groups, every row point within 139 um of one.
    * - 23
      - Sign-off left the kit's extra rules out of a release of over 10,000 cells, and no run had
        checked density. On run 13's GDS the density rules failed AFil.g (Activ 32.3% against 35%),
@@ -214,7 +214,7 @@ argument.
      - high
      - Metal fill, decap cells in the wide row gaps and Activ fill outside the cells. Sign-off runs
        the density and extra rules on every run. TM2.c stays open, since TopMetal2 is the chip's.
-     - drc at sign-off with density and extra rules (run 18): every rule met but TM2.c, which
+     - drc at sign-off with density and extra rules (run 19): every rule met but TM2.c, which
        stands in signoff/pending.
    * - 24
      - The gate-level scan shift simulation of run 18 missed 35,359 bits on chain 1. Its cell models
@@ -223,4 +223,17 @@ argument.
        predecessor's new bit in the same edge. Sign-off's shift-mode hold is met (+0.024 ns at fast).
      - medium
      - The shift simulation wraps every scan flop to drive Q 100 ps after its model.
-     - ``make scan-shift`` on run 18's netlist after the change: every chain, every bit.
+     - ``make scan-shift`` on run 18's netlist after the change, and in run 19: every chain, every
+       bit.
+   * - 25
+     - With the fill grounded, run 18 missed setup by 9 ps at the slow corner on the path from the
+       plane buffer's corner register to the classifier's case register. Two sg13g2_o21ai_1, which
+       the kit has at one drive strength only, drove 97 and 138 fF across the channel, and the ECO
+       could neither rebuffer on extracted parasitics (RSZ-0075) nor see its own reroute, since
+       its second round repaired hold alone.
+     - high
+     - The ECO puts a sg13g2_buf_8 beside every logic gate whose stage takes over 0.5 ns on a path
+       under 0.3 ns of slack, and both rounds repair setup, the second on the first one's
+       extraction.
+     - ``make fill-timing`` in run 19: the path at +0.327 ns and the worst at +0.184 ns with the
+       fill grounded.

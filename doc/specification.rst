@@ -57,24 +57,25 @@ chosen at the first synthesis as the count nearest the planned 31,000 placed cel
 
 The plan's 31,000 placed cells counted the logic and an allowance for scan, clock and repair. At
 one lane the routed macro holds about 39,300 cells, and the table gives them by the step that added
-them (``make cell-count`` on run 18). Every flop of the kit has an asynchronous reset, which the
+them (``make cell-count`` on run 19). Every flop of the kit has an asynchronous reset, which the
 synchronous design holds inactive with a tie cell, and the SRAMs' unused BIST, mask and port-B pins
 are tied as well. Each tie cell drives up to 8 pins within 20 um, and the tie cells are 6.4% of the
 count. The corrected planned size is therefore about 38,000 placed cells at one lane, and 39,300
 with the spare cells.
 
 ============================================= ========== ==========
-Placed cells, run 18                          Cells      Area (um2)
+Placed cells, run 19                          Cells      Area (um2)
 ============================================= ========== ==========
 synthesized logic and registers               26,655     483,556
 tie cells                                     2,495      18,108
 clock tree, gate copies and gate drivers      2,842      73,830
-placement and timing repair buffers           4,604      63,682
-hold buffers                                  1,347      21,996
+placement and timing repair buffers           4,608      63,776
+ECO drive buffers beside weak gates           10         236
+hold buffers                                  1,348      22,012
 antenna diodes                                178        969
 maximum-capacitance buffers                   5          118
 spare cells, 82 groups                        1,148      14,134
-total, without fill and decap cells           39,274     676,392
+total, without fill and decap cells           39,289     676,739
 ============================================= ========== ==========
 
 Cells that drive nothing are the tree's 224 dummy loads, which it adds for balance, and the spare
@@ -550,7 +551,7 @@ The groups are placed after global placement, on a hexagonal lattice of 230 um p
 move to the nearest row. A lattice point over an SRAM moves to the channel or edge beside it, and is
 dropped where a group stands within 100 um. Every row point, taken every 20 um, is then held within
 140 um of a group, and a group is added where none is, which leaves 10 um for legalization. The
-floorplan check holds every row point within 150 um of the centre of a group's cells. Run 18 has
+floorplan check holds every row point within 150 um of the centre of a group's cells. Run 19 has
 82 groups, 75 of them on the lattice, with 1,148 cells and 14,134 um2 (0.45 points of utilization),
 and every row point lies within 139 um of a group.
 
@@ -596,41 +597,42 @@ extraction of its input, so the margin that sign-off's figures show over the fil
 fill's effect.
 
 ========== ========================= ========================= ======================
-Run 18     setup, func (ns)          hold, func (ns)           capacitance slack (pF)
+Run 19     setup, func (ns)          hold, func (ns)           capacitance slack (pF)
 ========== ========================= ========================= ======================
 corner     without fill / grounded   without fill / grounded   without fill / grounded
-slow       +0.411 / -0.009           +0.240 / +0.250           0.0283 / 0.0103
-typical    +1.959 / +1.830           +0.175 / +0.175           0.0479 / 0.0401
-fast       +2.659 / +2.576           +0.024 / +0.087           0.0493 / 0.0485
+slow       +0.417 / +0.184           +0.240 / +0.250           0.0257 / 0.0099
+typical    +1.959 / +1.830           +0.175 / +0.175           0.0479 / 0.0398
+fast       +2.659 / +2.576           +0.024 / +0.087           0.0492 / 0.0485
 ========== ========================= ========================= ======================
 
-Grounded fill costs the worst setup path 0.420 ns at the slow corner, and the margin of 0.411 ns
-falls 9 ps short, on the path from the plane buffer's corner register to the classifier's case
-register, whose two sg13g2_o21ai_1 drive channel wires. Hold improves with the fill, and no slew
-or capacitance limit is crossed. Shift mode has over 13 ns of setup either way.
+With the fill grounded, the worst setup slack at the slow corner falls by 0.233 ns to +0.184 ns,
+at the vertex lane's register s7_sin_low. Hold improves with the fill, and no slew or capacitance
+limit is crossed. Shift mode has over 13 ns of setup either way. In run 18 the classifier's path
+from the plane buffer's corner register had missed by 9 ps with the fill grounded, where two
+sg13g2_o21ai_1 drove 97 and 138 fF across the channel. The ECO's drive buffers took it to
++0.327 ns.
 
-The density of the final GDS (``make density-report``, run 18), global and over the kit's
+The density of the final GDS (``make density-report``, run 19), global and over the kit's
 800 um windows at a 400 um step:
 
 ========== ======== ============= ==============
 Layer      Global   Lowest window Highest window
 ========== ======== ============= ==============
-Activ      38.80%   34.71%        40.98%
-GatPoly    25.48%   21.16%        35.32%
+Activ      38.50%   34.49%        40.74%
+GatPoly    25.72%   21.43%        35.58%
 Metal1     40.57%   39.25%        43.67%
-Metal2     40.44%   27.69%        57.61%
-Metal3     38.95%   27.52%        56.59%
-Metal4     44.05%   30.78%        54.41%
-Metal5     45.04%   37.65%        58.63%
+Metal2     40.44%   27.71%        57.59%
+Metal3     38.95%   27.56%        56.55%
+Metal4     44.05%   30.78%        54.35%
+Metal5     45.15%   37.69%        58.64%
 TopMetal1  47.43%   46.99%        49.20%
 TopMetal2  0%       0%            0%
 ========== ======== ============= ==============
 
 The kit's limits are 35 to 55% for Activ globally and 25 to 65% by window, 15% for GatPoly, 35 to
 60% for each metal globally and 25 to 75% by window, and 25 to 70% for the two top metals. Every
-limit is met but TopMetal2's global minimum (TM2.c), since TopMetal2 is the chip's. The Activ fill
-added 53,005 um2 in the margins and keep-outs, and left no room for GatPoly fill at the kit's
-spacing, so the GDS carries none.
+limit is met but TopMetal2's global minimum (TM2.c), since TopMetal2 is the chip's. The front-end
+fill adds 43,345 um2 of Activ and 7,823 um2 of GatPoly in the margins and keep-outs.
 
 Integration rules
 -----------------

@@ -44,6 +44,7 @@ set rows {
   repair "port buffers (input*, output*)" {^(input|output)\d}
   repair "long wires (wire*)" {^wire\d}
   repair "slew (load_slew*)" {^load_slew}
+  repair "ECO drive buffers (eco_drive*)" {^eco_drive}
   hold "hold buffers (hold*)" {^hold}
 }
 

@@ -45,29 +45,25 @@ outline = pya.Region(top.bbox()).sized(-um(OUTLINE_SPACE))
 free = outline - cells.sized(um(CELL_SPACE))
 
 
-def squares(area, size, space):
-    pitch = um(size + space)
-    side = um(size)
+def boxes(area, width, height, pitch):
     box = area.bbox()
     grid = pya.Region()
-    for x in range(box.left, box.right - side + 1, pitch):
-        for y in range(box.bottom, box.top - side + 1, pitch):
-            grid.insert(pya.Box(x, y, x + side, y + side))
+    for x in range(box.left, box.right - width + 1, pitch):
+        for y in range(box.bottom, box.top - height + 1, pitch):
+            grid.insert(pya.Box(x, y, x + width, y + height))
     return grid.inside(area)
 
 
+def squares(area, size, space):
+    return boxes(area, um(size), um(size), um(size + space))
+
+
 def tiles(area):
-    pitch = um(TILE)
-    width = um(ACTIV_SQUARE + FILL_TO_FILL + GATPOLY_BAR)
     height = um(ACTIV_SQUARE)
-    box = area.bbox()
-    spots = pya.Region()
-    for x in range(box.left, box.right - width + 1, pitch):
-        for y in range(box.bottom, box.top - height + 1, pitch):
-            spots.insert(pya.Box(x, y, x + width, y + height))
+    spots = boxes(area, um(ACTIV_SQUARE + FILL_TO_FILL + GATPOLY_BAR), height, um(TILE))
     activ = pya.Region()
     gatpoly = pya.Region()
-    for spot in spots.inside(area).each():
+    for spot in spots.each():
         left = spot.bbox().left
         bottom = spot.bbox().bottom
         activ.insert(pya.Box(left, bottom, left + um(ACTIV_SQUARE), bottom + height))

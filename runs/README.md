@@ -53,6 +53,10 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-25 | run 18, global route | 7614101 | 5_1_grt | 38,945 | 53.06% | -1.011 (scan_en free) | -33.41 | -0.209 / -0.158 | 0 | - | 671,366 |
 | 2026-12-25 | run 18, make signoff from an empty build folder | 7614101 | signoff (OPEN: drc TM2.c; own checks fill-timing and scan-shift failed) | 39,274 | 53.2% | +0.411 (-0.009 with fill grounded) | 0 | +0.240 / +0.024 | 0 | TM2.c only, with main, extra and density rules; lvs pass | 676,392 |
 | 2026-12-25 | run 18, `signoff run --release` on the record commit | 7614101 | release (FAIL: drc TM2.c, nothing may be pending) | 39,274 | 53.2% | +0.411 | 0 | +0.240 / +0.024 | - | TM2.c only; lvs pass | 676,392 |
+| 2026-12-26 | run 18 layout, tiled Activ and GatPoly fill, `signoff run --only drc,lvs` | 826efde | drc, lvs | 39,274 | 53.2% | - | - | - | - | TM2.c only; lvs pass | 676,392 |
+| 2026-12-26 | trial on run 18's routed database, ECO with drive buffers | 9d692c9 | 5_5_fill | 39,289 | - | +0.417 (+0.184 with fill grounded) | 0 | +0.240 / +0.024 | - | - | - |
+| 2026-12-26 | run 19, make signoff from an empty build folder | 0f3ef2c | signoff (OPEN: drc TM2.c; every own check passed) | 39,289 | 53.2% | +0.417 (+0.184 with fill grounded) | 0 | +0.240 / +0.024 | 0 | TM2.c only, with main, extra and density rules; lvs pass | 676,739 |
+| 2026-12-26 | run 19, `signoff run --release` on the record commit | 0f3ef2c | release (FAIL: drc TM2.c, nothing may be pending) | 39,289 | 53.2% | +0.417 | 0 | +0.240 / +0.024 | - | TM2.c only; lvs pass | 676,739 |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
@@ -65,3 +69,4 @@ Records:
 - [2026-12-25_closure.rst](2026-12-25_closure.rst): parasitics per corner, the clock network, the channel branches, the byte-select change and the sign-off of run 9
 - [2026-12-25_channel_paths.rst](2026-12-25_channel_paths.rst): fitted estimates, units at the channel mouths, shared tie cells and the sign-off of run 13
 - [2026-12-25_fill_and_spares.rst](2026-12-25_fill_and_spares.rst): spare cells, decap cells, fill, the kit's density and extra rules, and the record run 18
+- [2026-12-26_fill_timing.rst](2026-12-26_fill_timing.rst): drive buffers in the ECO for timing with the fill, tiled GatPoly fill, and the record run 19
