@@ -87,7 +87,7 @@ in the specification), and sign-off's figures keep that difference as margin.
 
 `signoff run --release` on the record commit 0f3ef2c, with its own output folder, ends SIGNOFF FAIL
 with 29 checks passed, the record included, and drc failed on TM2.c, since a release allows
-nothing pending.
+nothing pending. CI (.ci/run with an empty HOME) passed on a clean clone of edf408e in 16 minutes.
 
 Changes since release 1.1 (run 13, 6e20621, SIGNOFF PASS without density and extra rules):
 
