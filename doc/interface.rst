@@ -86,7 +86,8 @@ Outcomes where requests meet
 Requests in one clk cycle                                Outcome
 ======================================================== ==================================================
 AXI read and AXI write presented together                write first, then the read
-Write of a counter and its increment                     the counter becomes 1 (the increment is kept)
+Write of a counter and its increment                     the counter becomes 1 (the increment is kept),
+                                                         DROP_COUNT also when it holds 0xFFFF_FFFF
 STATUS write of 1 to a flag and a new event of that flag the flag stays set
 APPLY write and the apply at a header                    the apply uses the old values; APPLY then holds
                                                          the written value
@@ -104,7 +105,7 @@ All registers are 32 bits at word addresses. Fields not listed read as zero.
 ======= ============= ===== ============================================ =============
 Address Name          Kind  Fields                                       Reset
 ======= ============= ===== ============================================ =============
-0x000   ID            RO    [31:0] 0x56534501                            0x56534501
+0x000   ID            RO    [31:0] 0x56534502                            0x56534502
 0x004   BAND          RW    [1:0] BAND, [8] VALID                        0
 0x008   APPLY         RW    [15:0] PLANE, [31] ARM (cleared on apply)    0
 0x00C   STATUS        W1C   [0] DROP, [1] APPLIED, [2] IDLE (RO)         0x4
@@ -114,7 +115,8 @@ Address Name          Kind  Fields                                       Reset
 0x01C   ACT_PROC      RO    active SHIFT and ISO, as PROC                0x0000_8004
 0x020   PLANE_COUNT   CLR   plane entries accepted                       0
 0x024   CUBE_COUNT    CLR   non-empty cubes pushed                       0
-0x028   DROP_COUNT    CLR   non-empty cubes dropped                      0
+0x028   DROP_COUNT    CLR   non-empty cubes dropped, saturates at        0
+                            0xFFFF_FFFF
 0x02C   VERTEX_COUNT  CLR   vertex slots sent, markers excluded          0
 0x030   LAST_PLANE    RO    [15:0] plane number of the last header,      0
                             [16] a header was seen since rst_n
@@ -124,6 +126,11 @@ Address Name          Kind  Fields                                       Reset
 0x140   ELEV16        RW    [15:0] COS, [31:16] SIN of local beam 16     0
 ======= ============= ===== ============================================ =============
 
-CLR registers count up by one for each event and wrap at 2^32. A write of any value clears them.
+CLR registers count up by one for each event. PLANE_COUNT, CUBE_COUNT and VERTEX_COUNT wrap from
+0xFFFF_FFFF to 0. DROP_COUNT stops at 0xFFFF_FFFF and stays there until it is cleared. A write of
+any value clears a CLR register.
 STATUS.IDLE is set when the cube FIFO, the dispatcher, the lanes and the chain's local word are all
 empty.
+
+Releases 1.0 to 1.2 read 0x56534501 from ID, and their DROP_COUNT wraps at 2^32 like the other
+counters.

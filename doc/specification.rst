@@ -82,11 +82,13 @@ Cells that drive nothing are the tree's 224 dummy loads, which it adds for balan
 cells. The ECO removes any buffer of its own that drives only antenna diodes, and none is left.
 Decap and plain fill cells are not counted.
 
-The RTL was frozen at commit 318a413. A later change needs a reason from a report, a review or a
-failing test. One change followed, for a sign-off timing report: the plane buffer's byte and bank
-selects come from copies of the classifier's corner register beside the capture registers (plane
-buffers, below), since the path from that register through the channels and back to the compare
-missed setup by 0.66 ns at the slow corner in run 6. Function, slot order and latency are unchanged.
+The RTL was frozen at commit 318a413. A later change needs a reason from a report, a review, a
+failing test or a change of this specification. Two changes followed. The first, for a sign-off
+timing report, takes the plane buffer's byte and bank selects from copies of the classifier's corner
+register beside the capture registers (plane buffers, below), since the path from that register
+through the channels and back to the compare missed setup by 0.66 ns at the slow corner in run 6.
+Function, slot order and latency are unchanged by it. The second is release 1.3, a change of this
+specification to DROP_COUNT and ID (Change record, below).
 
 Stream tap
 ~~~~~~~~~~
@@ -203,7 +205,7 @@ popped, the output register included. A pop in the same cycle is not counted.
   dropped.
 * A cube that finds the FIFO full is dropped, and so is every later cube of the same plane, even if
   room has appeared.
-* Each dropped cube increments DROP_COUNT and sets STATUS.DROP.
+* Each dropped cube increments DROP_COUNT unless it holds 0xFFFF_FFFF, and sets STATUS.DROP.
 * The volume-start bit of an entry is set when its plane number is 0, or when an earlier entry with
   the bit set was refused since the last accepted entry.
 * The drop bit of an entry is set when any cube was dropped, or any entry refused, since the last
@@ -653,3 +655,32 @@ plays all 64 beams into the first and sinks the chain at the east end. It checks
 vertices of neighbouring bands agree with the model on both sides, that settings armed for one plane
 at different cycles in each instance apply at that plane in each, and that every instance's slots
 leave the row in order behind the upstream words. It runs on the RTL and on the final netlist.
+
+Change record
+-------------
+
+Release 1.2 added spare cells, decap cells and fill to the layout of release 1.1, and kept its RTL,
+function, pins and port budgets. Release 1.3 changes two registers. Its ports, pins and pin order,
+outline, stream, vertex chain, other registers, latency and port budgets are those of release 1.2.
+
+======= ================================================ ================================================
+Release Change                                           Reason
+======= ================================================ ================================================
+1.2     82 spare cell groups, decap cells in the wide    spare cells let a later change of the function
+        row gaps, metal fill on Metal1 to TopMetal1,     be made in the metal and via layers alone, and
+        Activ and GatPoly fill in the GDS                fill that the chip was to place over the macro
+                                                         of release 1.1 would not have been seen by its
+                                                         timing
+1.3     DROP_COUNT holds at 0xFFFF_FFFF instead of       the firmware reads DROP_COUNT over long
+        wrapping at 2^32. PLANE_COUNT, CUBE_COUNT and    acquisitions to detect overload, and a count
+        VERTEX_COUNT still wrap.                         that wraps reads as a small one after the wrap
+1.3     ID reads 0x56534502 (0x56534501 in releases      software must tell release 1.3 from release 1.2
+        1.0 to 1.2)
+======= ================================================ ================================================
+
+The change of release 1.3 comes after RTL freeze, and its reason is this change of the
+specification. The frozen RTL and scripts stay as they are, and the changed RTL is a patch that the
+build applies to a copy. In the layout of release 1.2 the change is made from the spare cell groups
+(Spare cells, above) in the metal and via layers alone. A write of DROP_COUNT clears it as in
+release 1.2, and a write that meets a drop has the outcome given in the interface reference, Outcomes
+where requests meet.

@@ -3,6 +3,7 @@ RESET_PROC = 0x0000_8004
 ELEVATION_ENTRIES = 17
 RANGE_BINS = 512
 SEPARATOR = 0xFFFF_FFFF_FFFF_FFFF
+COUNT_TOP = 0xFFFF_FFFF
 MARKER_EDGE = 15
 
 CORNER_OFFSET = (
@@ -202,7 +203,8 @@ class DropRule:
         if self.plane_dropping or full:
             self.plane_dropping = True
             self.drop_pending = True
-            self.drop_count += 1
+            # saturate so that a long overload never reads back as a small count
+            self.drop_count = min(self.drop_count + 1, COUNT_TOP)
             self.status_drop = True
             return False
         self.cube_count += 1

@@ -133,3 +133,35 @@ def test_drop_rule():
     assert rule.entry(2, False) == (0, 0)
     assert (rule.plane_count, rule.cube_count, rule.drop_count) == (4, 2, 3)
     assert rule.status_drop
+
+
+def test_drop_count_saturates():
+    instance = model.Instance()
+    rule = instance.drop_rule
+    rule.drop_count = 0xFFFF_FFFC
+    counts = []
+    for _ in range(6):
+        assert not rule.cube(True)
+        counts.append(instance.counters()[2])
+    assert counts == [0xFFFF_FFFD, 0xFFFF_FFFE] + [0xFFFF_FFFF] * 4
+
+    instance.write(0x028, 0)
+    assert instance.counters()[2] == 0
+
+    # run() applies the writes of a cycle before its stream word
+    rule.drop_count = 0xFFFF_FFFF
+    instance.write(0x028, 0x1234)
+    assert not rule.cube(True)
+    assert instance.counters()[2] == 1
+
+
+def test_other_counters_wrap():
+    instance = model.Instance()
+    rule = instance.drop_rule
+    rule.plane_count = 0xFFFF_FFFF
+    rule.cube_count = 0xFFFF_FFFF
+    assert rule.entry(5, False) == (0, 0)
+    assert rule.cube(False)
+    assert instance.counters()[:2] == [0, 0]
+    assert rule.cube(False)
+    assert instance.counters()[:2] == [0, 1]
