@@ -1,12 +1,20 @@
 include = ["signoff/cauca_vse.limits.toml", "signoff/feed_points.toml"]
-design = "design.json"
+# release 1.3: the change of eco/ on the final layout of release 1.2, which build/flow rebuilds
+design = "eco/design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+# a metal-only change: the same cells in the same places, fill included, and only the signal
+# layers' wires and vias changed
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 
 # the kit's density rules on the filled layout, and its extra rules on every run, not only at a
 # release
