@@ -42,10 +42,15 @@ proc apply_change_list {path} {
       set held 1
       $old setDoNotTouch 0
     }
+    set target_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
     if {$held} {
       $old setDoNotTouch 1
+    }
+    if {$target_held} {
+      $net setDoNotTouch 1
     }
     incr connected
   }

@@ -44,23 +44,27 @@ foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 
-# A tie net whose spare inputs were all taken keeps its tie cell alone, and goes, so that the tie
-# drives nothing, as a spare output does.
-set emptied {}
+# every tie net keeps a load, since a tie cell that drives nothing counts as removed
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]
-      && [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-    lappend emptied [$net getName]
-    set tie [[lindex [$net getITerms] 0] getInst]
-    $tie setDoNotTouch 0
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-    $tie setDoNotTouch 1
+      && [string match sg13g2_tie* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    error "net [$net getName] is left with one pin"
   }
 }
-puts "change: [llength $emptied] tie nets left without a load are removed: $emptied"
 
-# only the nets whose pins changed are routed again
+# Only the nets whose pins changed are routed again, and the clock trunk's nets whole, as in the
+# flow's ECO. Detailed routing rewrites kept wires where it clears violations: a first trial of
+# this change left clk_trunk_2 with an antenna ratio of 626 against 200, which jumpers on the kept
+# wire could not mend.
+set wide_rules {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      dict set wide_rules [$rule getName] 1
+    }
+  }
+}
 global_route -start_incremental
 set rerouted {}
 foreach net [$block getNets] {
@@ -68,7 +72,9 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+  set rule [$net getNonDefaultRule]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+      || ($rule ne "NULL" && [dict exists $wide_rules [$rule getName]])} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -82,12 +88,31 @@ set route_options [list -output_drc $build/reports/change_drc.rpt -output_maze $
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
-# antennas by jumpers alone, since a diode is a new cell
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Antennas by jumpers alone, since a diode is a new cell. A jumper changes the global route, so
+# the net's detailed wire goes and is routed again.
+proc antenna_nets {path} {
+  check_antennas -report_file $path
+  set stream [open $path]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
+  close $stream
+  return [lmap {- name} $names {set name}]
+}
+for {set round 0} {$round < 3 && [llength [set violating [antenna_nets $build/reports/change_antennas.txt]]]} {incr round} {
+  puts "change: antenna round [expr {$round + 1}] on $violating"
+  global_route -start_incremental
   repair_antennas_on_clock_nets sg13g2_antennanp -jumper_only
+  foreach name $violating {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
   detailed_route {*}$route_options
 }
-check_antennas -report_file $build/reports/change_antennas.txt
+if {[llength [antenna_nets $build/reports/change_antennas.txt]]} {
+  puts "change: antenna violations left, see $build/reports/change_antennas.txt"
+}
 
 density_fill -rules [file dirname $flow_scripts]/fill/metal_fill.json
 set fill_after [fill_shapes $block]

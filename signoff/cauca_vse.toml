@@ -9,12 +9,30 @@ synth = "build/eco/synth/1_synth.v"
 odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
-# a metal-only change: the same cells in the same places, fill included, and only the signal
-# layers' wires and vias changed
+# A metal-only change: the same cells in the same places, and the layers named here unchanged.
+# The change's wires and the metal fill drawn again around them lie on Metal1 to Metal5 and Via1
+# to Via4, which are therefore left out.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# the change's own targets: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # the kit's density rules on the filled layout, and its extra rules on every run, not only at a
 # release
