@@ -34,22 +34,11 @@ foreach net [$block getNets] {
 }
 set fill_before [fill_shapes $block]
 
-# the change list
-set used [apply_change_list $env(ECO_CHANGE_LIST)]
-
 # Metal fill comes out while the changed nets are routed, and the kit's fill rules then draw it
 # again over the whole die. Drawn again on release 1.2's own layout, they gave the same 575,716
 # shapes, so the fill changes only where wires changed.
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
-}
-
-# every tie net keeps a load, since a tie cell that drives nothing counts as removed
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]
-      && [string match sg13g2_tie* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    error "net [$net getName] is left with one pin"
-  }
 }
 
 # Only the nets whose pins changed are routed again, and the clock trunk's nets whole, as in the
@@ -65,7 +54,20 @@ foreach rule [$block getNonDefaultRules] {
     }
   }
 }
+# The change list goes in after the incremental global route has started, so that its new nets
+# get routes: applied before it, in a first trial, they were left without wires and without an
+# error from either router.
 global_route -start_incremental
+set used [apply_change_list $env(ECO_CHANGE_LIST)]
+
+# every tie net keeps a load, since a tie cell that drives nothing counts as removed
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]
+      && [string match sg13g2_tie* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    error "net [$net getName] is left with one pin"
+  }
+}
+
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -112,6 +114,17 @@ for {set round 0} {$round < 3 && [llength [set violating [antenna_nets $build/re
 }
 if {[llength [antenna_nets $build/reports/change_antennas.txt]]} {
   puts "change: antenna violations left, see $build/reports/change_antennas.txt"
+}
+
+# every net of two pins or more has a wire
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  error "[llength $open] nets without wires: [lrange $open 0 9]"
 }
 
 density_fill -rules [file dirname $flow_scripts]/fill/metal_fill.json
