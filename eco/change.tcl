@@ -90,21 +90,64 @@ set route_options [list -output_drc $build/reports/change_drc.rpt -output_maze $
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
-# Antennas by jumpers alone, since a diode is a new cell. A jumper changes the global route, so
-# the net's detailed wire goes and is routed again.
-proc antenna_nets {path} {
+# Antennas without a new cell: a net over the ratio also drives the input of the nearest unused
+# spare inverter, whose gate area adds to that of the pin, and is routed again. In the third
+# trial, jumpers left eco_count_half1 (300 um on Metal3 and Metal4 into a NAND input) at a
+# cumulative ratio of 237 against 200 in three rounds.
+proc antenna_pins {path} {
   check_antennas -report_file $path
   set stream [open $path]
-  set names [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
+  set text [read $stream]
   close $stream
-  return [lmap {- name} $names {set name}]
+  set pins {}
+  foreach {- net pin} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+)} $text] {
+    dict set pins $net $pin
+  }
+  return $pins
 }
-for {set round 0} {$round < 3 && [llength [set violating [antenna_nets $build/reports/change_antennas.txt]]]} {incr round} {
-  puts "change: antenna round [expr {$round + 1}] on $violating"
+
+proc spare_load {block near_inst used} {
+  lassign [$near_inst getLocation] x y
+  set best {}
+  set distance 1e18
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_*_inv_* $name] || [dict exists $used $name]} {
+      continue
+    }
+    set tie [[$inst findITerm A] getNet]
+    if {$tie eq "NULL" || [llength [$tie getITerms]] < 4} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $inst
+    }
+  }
+  return $best
+}
+
+set antenna_loads {}
+for {set round 0} {$round < 3 && [dict size [set violating [antenna_pins $build/reports/change_antennas.txt]]]} {incr round} {
   global_route -start_incremental
-  repair_antennas_on_clock_nets sg13g2_antennanp -jumper_only
-  foreach name $violating {
+  dict for {name pin} $violating {
     set net [$block findNet $name]
+    set load [spare_load $block [$block findInst [lindex [split $pin /] 0]] [dict merge [concat {*}[lmap u $used {list $u 1}]] $antenna_loads]]
+    if {$load eq ""} {
+      error "no unused spare inverter for the antenna of $name"
+    }
+    set iterm [$load findITerm A]
+    set tie [$iterm getNet]
+    foreach object [list $load $tie $net] {
+      $object setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    dict set antenna_loads [$load getName] $name
+    puts "change: antenna round [expr {$round + 1}]: $name ($pin) also drives [$load getName]/A"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -112,7 +155,7 @@ for {set round 0} {$round < 3 && [llength [set violating [antenna_nets $build/re
   global_route -end_incremental
   detailed_route {*}$route_options
 }
-if {[llength [antenna_nets $build/reports/change_antennas.txt]]} {
+if {[dict size [antenna_pins $build/reports/change_antennas.txt]]} {
   puts "change: antenna violations left, see $build/reports/change_antennas.txt"
 }
 
@@ -165,7 +208,10 @@ keep_clock_gates
 check_clock_network
 
 set out [open $build/reports/change.txt w]
-puts $out "spare cells used [llength $used]"
+puts $out "spare cells used [expr {[llength $used] + [dict size $antenna_loads]}]"
+dict for {load name} $antenna_loads {
+  puts $out "antenna load $load on $name"
+}
 puts $out "nets routed again [llength $rerouted]"
 puts $out "fill shapes gone $removed"
 puts $out "fill shapes new $added"
