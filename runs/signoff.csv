@@ -9,10 +9,10 @@ cauca_vse,core_area_um2,3.10818e+06
 cauca_vse,die_area_um2,3.21765e+06
 cauca_vse,excepted_endpoints,0
 cauca_vse,exceptions,2
-cauca_vse,hold_slack_ns,0.024406
+cauca_vse,hold_slack_ns,0.026
 cauca_vse,period_ns,8.695
-cauca_vse,power_mw,32.7882
-cauca_vse,setup_slack_ns,0.417003
-cauca_vse,synth_cells,32728
+cauca_vse,power_mw,32.7952
+cauca_vse,setup_slack_ns,0.271472
+cauca_vse,synth_cells,32377
 cauca_vse,timed_endpoints,20782
-cauca_vse,wire_length_um,2.6396e+06
+cauca_vse,wire_length_um,2.6567e+06
