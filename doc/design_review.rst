@@ -8,6 +8,7 @@ corrected. A second review of the corrected plan added findings 10 to 13. Findin
 from the closure of the routed macro (runs 9 to 12), where they kept setup, slew and capacitance
 open, left an ECO wire open or kept two mutants alive. Findings 21 to 23 come from reading release
 1.1 as a layout for tape-out (runs 13 to 18), and findings 24 and 25 from the checks of run 18.
+Findings 26 and 27 come from the change of release 1.3 and its trials on run 19's layout.
 The last column names the test or run that
 covers each finding. Bench runs are those of the top-level testbench, named by their ``+test``
 argument.
@@ -237,3 +238,27 @@ argument.
        extraction.
      - ``make fill-timing`` in run 19: the path at +0.327 ns and the worst at +0.184 ns with the
        fill grounded.
+   * - 26
+     - Release 1.3's saturating DROP_COUNT needs the AND of its 32 bits without the drop event, and
+       release 1.2's incrementer forms none: its 31-stage ripple starts from the event. Put before
+       the ripple's base, a spare-cell AND leaves 2.27 ns at the slow corner where its gates, up to
+       500 um apart, take over 4 ns (placement estimate -1.79 ns).
+     - high
+     - 53 spare cells of 12 groups (change list, eco/). DROP_COUNT takes 50 of 10 groups: eight
+       4-bit ANDs from groups 12, 13, 21, 26, 28, 29 and 35 (307 to 501 um from the counter), and
+       the upper tree, a mux that passes the event unless the count is full and not cleared, and
+       carry skips into bits 12, 16 and 24 from groups 19, 20 and 27 (145 to 204 um). ID takes two
+       muxes in groups 4 and 5 at the read data register and a buffer in group 12. One more spare
+       inverter (group 27) is an antenna load. The paths that the new gates sit on are the counter's D inputs and read data bits 0
+       and 1. Masks: Metal1 to Metal5 and Via1 to Via4 change, every other layer is identical.
+     - Run 20 sign-off: equiv, rtl, frozen (no cell added, removed, resized or moved) and slack;
+       ``make drop-count-gate`` and ``make mask-list`` in run 20.
+   * - 27
+     - The kit's global TopMetal2 density rule (TM2.c, 25%) reads 0% on the macro, since TopMetal2
+       is the chip's and the macro draws none. The sign-off command runs the density deck on the
+       macro's GDS as if it were the chip, with no setting for a layer that the block must not
+       draw.
+     - low
+     - None in the macro. The chip's TopMetal2 straps and fill over the row meet the rule
+       (integration notes). The item stays in signoff/pending as a fault of the command.
+     - ``make density-report`` in run 20 (TopMetal2 0%, every other layer within its limits).

@@ -122,6 +122,33 @@ Rules
 * In scan shift, clk and axi_clk run at 40 ns. A chip that leaves its divider running gives axi_clk
   80 ns, which the chains allow, since the axi_clk chain is at most half as long as a clk chain.
 
+Release 1.3 masks
+-----------------
+
+Release 1.3 is release 1.2 with a metal-only change from the spare cells: DROP_COUNT holds at
+0xFFFF_FFFF and ID reads 0x56534502 (Change record in the specification). Every cell, its place
+and orientation, the decap and fill cells, and the Activ and GatPoly fill are those of release
+1.2. ``make mask-list`` compares the two GDS files layer by layer by XOR.
+
+=================================== ===========================================================
+Layers                              Release 1.3 against release 1.2, XOR area (run 20)
+=================================== ===========================================================
+Metal1, Via1                        changed: 1.0 and 6.5 um2, the connections at cell pins
+Metal2, Metal3, Metal4, Metal5      changed: 757, 2,308, 1,640 and 472 um2 of wires, and 5,310,
+                                    15,953, 8,761 and 5,393 um2 of metal fill drawn again
+Via2, Via3, Via4                    changed: 27.9, 7.0 and 3.5 um2
+Activ, GatPoly, Cont, pSD, NWell    identical, fill included
+and every other front-end layer
+TopVia1, TopMetal1                  identical, fill included
+TopVia2, TopMetal2                  none drawn, as in release 1.2
+=================================== ===========================================================
+
+A chip that has taped out release 1.2 needs new masks for Metal1 to Metal5 and Via1 to Via4 only.
+The abstract, the pin order and the pins are those of release 1.2. The Liberty models of run 20
+differ from release 1.2's by at most 6 ps in clock-to-output delay. Port constraints moved by at
+most 21 ps, except the setup constraint of axi_resetn, which grew by 338 ps at the slow corner (212
+ps on its other arc), since that input now reaches read data bit 1 through a spare mux.
+
 What the views leave out
 ------------------------
 

@@ -57,6 +57,13 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-26 | trial on run 18's routed database, ECO with drive buffers | 9d692c9 | 5_5_fill | 39,289 | - | +0.417 (+0.184 with fill grounded) | 0 | +0.240 / +0.024 | - | - | - |
 | 2026-12-26 | run 19, make signoff from an empty build folder | 0f3ef2c | signoff (OPEN: drc TM2.c; every own check passed) | 39,289 | 53.2% | +0.417 (+0.184 with fill grounded) | 0 | +0.240 / +0.024 | 0 | TM2.c only, with main, extra and density rules; lvs pass | 676,739 |
 | 2026-12-26 | run 19, `signoff run --release` on the record commit | 0f3ef2c | release (FAIL: drc TM2.c, nothing may be pending) | 39,289 | 53.2% | +0.417 | 0 | +0.240 / +0.024 | - | TM2.c only; lvs pass | 676,739 |
+| 2026-12-26 | change of release 1.3 on run 19's database, placement estimates (four structures of the spare-cell AND) | 969ebba | change applied, not routed | 39,289 | 53.2% | counter D pins: -1.79, -0.63, -0.10, +0.19 | - | - | - | - | 676,739 |
+| 2026-12-26 | change trial 1 on run 19's database | 969ebba | change routed, `signoff run --only frozen,structure,goals` | 39,289 | 53.2% | +0.335 (flow extraction) | - | - | - | 0 router markers; clk_trunk_2 antenna ratio 626; frozen FAIL (cells_removed 1, routed layers listed) | 676,739 |
+| 2026-12-26 | change trial 2 on run 19's database | 1ce3771 | full sign-off (FAIL: routing, lvs, parasitics on 53 unrouted new nets; rebuilt on stale views) | 39,289 | 53.2% | +0.417 (new nets without wires) | 0 | +0.240 / +0.028 | - | TM2.c only | 676,739 |
+| 2026-12-26 | change trial 3 on run 19's database (stopped) | 21f151a | change routed, antenna rounds | 39,289 | 53.2% | - | - | - | - | 0 router markers; one new net at antenna ratio 237 after three jumper rounds | - |
+| 2026-12-26 | run 20, release 1.2 rebuilt by the frozen flow from an empty build folder | 58c0426 | 6_final of build/flow | 39,289 | 53.2% | - | - | - | 0 | DEF and database equal to run 19's | 676,739 |
+| 2026-12-26 | run 20, the change of release 1.3 and make signoff (record) | 9f26dae | signoff (OPEN: drc TM2.c, the command's row; every own check passed) | 39,289 | 53.2% | +0.271 (+0.184 with fill grounded) | 0 | +0.240 / +0.026 | 0 | TM2.c only, with main, extra and density rules; lvs pass | 676,739 |
+| 2026-12-26 | run 20, `signoff run --release` on the record commit | 9f26dae | release (FAIL: drc TM2.c, nothing may be pending; 30 passed) | 39,289 | 53.2% | +0.271 | 0 | +0.240 / +0.026 | - | TM2.c only; lvs pass | 676,739 |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
@@ -70,3 +77,4 @@ Records:
 - [2026-12-25_channel_paths.rst](2026-12-25_channel_paths.rst): fitted estimates, units at the channel mouths, shared tie cells and the sign-off of run 13
 - [2026-12-25_fill_and_spares.rst](2026-12-25_fill_and_spares.rst): spare cells, decap cells, fill, the kit's density and extra rules, and the record run 18
 - [2026-12-26_fill_timing.rst](2026-12-26_fill_timing.rst): drive buffers in the ECO for timing with the fill, tiled GatPoly fill, and the record run 19
+- [2026-12-26_metal_eco.rst](2026-12-26_metal_eco.rst): the metal-only change of release 1.3 on the spare cells, its trials, and the record run 20
