@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Writes the change list of release 1.3 from the final DEF of release 1.2.
-
-The saturating DROP_COUNT needs the AND of all 32 counter bits without the drop event, which
-the incrementer of release 1.2 never forms: its carry chain starts from the event. The AND is
-built from spare gates as two 16-bit trees, and the event then reaches the chain through a
-spare mux. The upper half of the chain is fed from its own spare gate (a carry skip), because
-the mux comes after the trees and ahead of a 31-stage ripple.
-"""
+# The change list of release 1.3, from the final DEF of release 1.2. The saturating DROP_COUNT
+# needs the AND of its 32 bits without the drop event, which release 1.2's incrementer never forms:
+# its 31-stage ripple starts from the event. Spare gates build the AND as eight 4-bit ANDs and an
+# upper tree, a spare mux lets the event into the ripple's base, and carry skips at bits 12, 16
+# and 24 keep the AND out of series with the whole ripple.
+# python3 eco/spare_map.py --def build/flow/6_final.def --out eco/change_list.txt
 
 import argparse
 import math

@@ -121,8 +121,8 @@ since that input now reaches read data bit 1 through a spare mux (doc/integratio
 
 `signoff run --release` on the record commit 9f26dae, with its own output folder, ends SIGNOFF FAIL
 with 30 checks passed, the record included, and drc failed on TM2.c, since a release allows
-nothing pending. CI (.ci/run with an empty HOME) passed on a clean clone of ca162dc, whose flow
-inputs are those of the record, in 19 minutes.
+nothing pending. CI (.ci/run with an empty HOME) passed on clean clones of ca162dc, whose flow
+inputs are those of the record, in 19 minutes, and of f435527 in 16 minutes.
 
 What stays open:
 
