@@ -1,7 +1,11 @@
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
+# a later change on the released layout brings its own patches of the RTL and benches, its
+# change list, the start's checksums and a sign-off configuration with a [frozen] table
+ECO_PATCHES = $(wildcard $(ECO_DIR)/*.patch)
+ECO_CHANGE_LIST ?= $(ECO_DIR)/change_list.txt
+ECO_START_SUMS ?= $(ECO_DIR)/start.sha256
 
 .PHONY: eco-src
 
@@ -29,19 +33,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell jq -r '.files[]' design.json))
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/synth FLOW_RTL="$(ECO_RTL)"
 
-# the change list, written again from the start's DEF; it must equal the committed one
-.PHONY: eco-change-list check-change-list eco-change eco-final
-
-eco-change-list: final
-	$(PYTHON) $(ECO_DIR)/spare_map.py --def $(FLOW_BUILD)/6_final.def --out $(ECO_DIR)/change_list.txt
-
-check-change-list: final
-	@mkdir -p $(ECO_BUILD)
-	$(PYTHON) $(ECO_DIR)/spare_map.py --def $(FLOW_BUILD)/6_final.def --out $(ECO_BUILD)/change_list.txt
-	@cmp -s $(ECO_BUILD)/change_list.txt $(ECO_DIR)/change_list.txt || \
-	  { diff $(ECO_DIR)/change_list.txt $(ECO_BUILD)/change_list.txt | head -20; \
-	    echo "check-change-list: FAIL, the start gives another change list"; exit 1; }
-	@echo "check-change-list: PASS"
+.PHONY: eco-change eco-final
 
 # eco_stage: name, input files, command; as flow_stage, in the change's own build folder
 define eco_stage
@@ -66,14 +58,14 @@ endef
 
 ECO_OPENROAD = FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(FLOW_ROUTE_THREADS) -no_init -exit
 
-# the change on release 1.2's final database: spare cells connected, the changed nets routed,
+# the change on the released final database: spare cells connected, the changed nets routed,
 # the metal fill drawn again; saved as the filled database that the final stage reads
 eco-change: final
 	@mkdir -p $(ECO_BUILD)
 	@cmp -s $(FLOW_BUILD)/settings.tcl $(ECO_BUILD)/settings.tcl || cp $(FLOW_BUILD)/settings.tcl $(ECO_BUILD)/
 	$(call eco_stage,5_5_fill,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/settings.tcl $(FLOW_COMMON) \
-	  $(ECO_DIR)/change.tcl $(ECO_DIR)/apply_change.tcl $(ECO_DIR)/change_list.txt $(FLOW_DIR)/fill/metal_fill.json,\
-	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_CHANGE_LIST=$(ECO_DIR)/change_list.txt $(ECO_OPENROAD) $(ECO_DIR)/change.tcl)
+	  $(ECO_DIR)/change.tcl $(ECO_DIR)/apply_change.tcl $(ECO_CHANGE_LIST) $(FLOW_DIR)/fill/metal_fill.json,\
+	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_CHANGE_LIST=$(ECO_CHANGE_LIST) $(ECO_OPENROAD) $(ECO_DIR)/change.tcl)
 
 # DEF, netlist, SPEF and GDS of the changed layout, by the flow's own final stage
 eco-final: eco-change
@@ -81,16 +73,16 @@ eco-final: eco-change
 	  $(FLOW_DIR)/scripts/fill_front_end.py,\
 	  $(call final_commands,$(ECO_BUILD)))
 
-# the start is release 1.2's final layout: its DEF and database equal those of the release's
-# record run (run 19), whose checksums eco/release_1_2.sha256 holds
+# the start is the released final layout: its DEF and database equal those of the release's
+# record run
 .PHONY: check-start
 
 check-start: final
-	@sha256sum --check --strict $(ECO_DIR)/release_1_2.sha256 || \
-	  { echo "check-start: FAIL, the start is not release 1.2's layout"; exit 1; }
+	@sha256sum --check --strict $(ECO_START_SUMS) || \
+	  { echo "check-start: FAIL, the start is not the released layout"; exit 1; }
 	@echo "check-start: PASS"
 
-# the mask list for the chip: each layer of the changed GDS against release 1.2's, by XOR; fails
+# the mask list for the chip: each layer of the changed GDS against the released one, by XOR; fails
 # where a layer other than Metal1 to Metal5 and Via1 to Via4 differs
 .PHONY: mask-list
 

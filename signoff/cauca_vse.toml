@@ -1,38 +1,21 @@
 include = ["signoff/cauca_vse.limits.toml", "signoff/feed_points.toml"]
-# release 1.3: the change of eco/ on the final layout of release 1.2, which build/flow rebuilds
-design = "eco/design.json"
+design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/eco/synth/1_synth.v"
-odb = "build/eco/6_final.odb"
-gds = "build/eco/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
-# A metal-only change: the same cells in the same places, and the layers named here unchanged.
-# The change's wires and the metal fill drawn again around them lie on Metal1 to Metal5 and Via1
-# to Via4, which are therefore left out.
-[frozen]
-start = "build/flow/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# the change's own targets: no cell added, removed, resized or moved
+# release 1.4's power target on the bench's workload: 15% below release 1.3's 32.8 mW
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "power_mw"
+max = 27.9
 
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "clock_power"
+value = "clock_power_mw"
 
 # the kit's density rules on the filled layout, and its extra rules on every run, not only at a
 # release

@@ -31,7 +31,7 @@ module cauca_vse_tb;
   localparam logic [11:0] REG_LAST_PLANE = 12'h030;
   localparam logic [11:0] REG_LANES = 12'h034;
   localparam logic [11:0] REG_ELEV = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h5653_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5653_4502;
   localparam logic [31:0] THRESH_RESET = 32'h0800_1000;
   localparam logic [31:0] PROC_RESET = 32'h0000_8004;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0004;

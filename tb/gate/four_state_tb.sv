@@ -317,7 +317,7 @@ module four_state_tb;
     clk_cycles(idle_cycles);
 
     // identity and reset values
-    axi_read(12'h000, 32'h5653_4501);
+    axi_read(12'h000, 32'h5653_4502);
     axi_read(12'h00c, 32'h0000_0004);
     axi_read(12'h018, 32'h0800_1000);
     axi_read(12'h01c, 32'h0000_8004);
@@ -363,7 +363,7 @@ module four_state_tb;
     axi_read(12'h02c, 'x);
     axi_read(12'h00c, 'x);
     clk_cycles(idle_cycles);
-    axi_read(12'h000, 32'h5653_4501);
+    axi_read(12'h000, 32'h5653_4502);
     checking = 1'b0;
 
     $display("%0d clk cycles checked after reset, %0d chain words seen", checked_cycles, east_vx_words);

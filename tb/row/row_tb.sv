@@ -35,7 +35,7 @@ module row_tb;
   localparam logic [11:0] REG_VERTEX_COUNT = 12'h02C;
   localparam logic [11:0] REG_LAST_PLANE = 12'h030;
   localparam logic [11:0] REG_LANES = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h5653_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5653_4502;
   localparam logic [31:0] PROC_MASK = 32'h0000_FF0F;
   localparam logic [31:0] ARM = 32'h8000_0000;
 

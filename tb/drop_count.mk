@@ -1,10 +1,11 @@
 PYTHON ?= python3
-DROP_NETLIST ?= $(ECO_BUILD)/6_final.v
-DROP_BUILD ?= $(ECO_BUILD)/drop
+DROP_NETLIST ?= build/flow/6_final.v
+DROP_BUILD ?= build/drop
 DROP_CASE ?= tests/cases/drop
 DROP_TIMEOUT ?= 1800
 
 DROP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+DROP_RTL = $(shell jq -r '.files[]' design.json)
 DROP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DROP_CELL_MODELS = $(addprefix $(DROP_KIT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 DROP_SRAM_MODELS = $(addprefix $(DROP_KIT)/sg13g2_sram/verilog/, \
@@ -38,8 +39,8 @@ endef
 
 .PHONY: drop-count-rtl drop-count-gate
 
-drop-count-rtl: eco-src
-	$(call drop_run,$(DROP_BUILD)/rtl,$(ECO_RTL),)
+drop-count-rtl:
+	$(call drop_run,$(DROP_BUILD)/rtl,$(DROP_RTL),)
 
 drop-count-gate:
 	@test -f $(DROP_NETLIST) || { echo "DROP FAIL: missing $(DROP_NETLIST)"; exit 1; }
