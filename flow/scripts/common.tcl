@@ -9,14 +9,15 @@ set clock_layers {Metal4 Metal5}
 set supply_layers {Metal1 Metal5 TopMetal1}
 set macro_halo 10.0
 
-proc read_libraries {} {
-  define_corners slow fast
+# corners whose names start with slow or fast read that corner's libraries
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  set ::timing_corners $corners
   set ::rc_corners {slow fast}
-  foreach lib $::flow(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::flow(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  foreach corner $corners {
+    foreach lib [expr {[string match slow* $corner] ? $::flow(SLOW_LIB_FILES) : $::flow(FAST_LIB_FILES)}] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -40,8 +41,8 @@ proc read_constraints {sdc} {
   unset_case_analysis [get_ports scan_en]
 }
 
-proc load_database {path} {
-  read_libraries
+proc load_database {path {corners {slow fast}}} {
+  read_libraries $corners
   read_db $path
   source $::flow(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
@@ -55,8 +56,8 @@ proc load_database {path} {
   set_dont_use $::flow(DONT_USE_CELLS)
 }
 
-proc load_stage {odb} {
-  load_database $::build/$odb
+proc load_stage {odb {corners {slow fast}}} {
+  load_database $::build/$odb $corners
   read_constraints $::env(FLOW_SDC)
 }
 
@@ -290,7 +291,7 @@ proc report_stage {stage {parasitics ""}} {
     estimate_parasitics $parasitics
   }
   set figures [area_figures]
-  foreach corner {slow fast} {
+  foreach corner $::timing_corners {
     dict set figures setup_ws_${corner}_ns [sta::worst_slack -max -corner $corner]
     dict set figures setup_tns_${corner}_ns [sta::total_negative_slack -max -corner $corner]
     dict set figures hold_ws_${corner}_ns [sta::worst_slack -min -corner $corner]
@@ -306,7 +307,8 @@ proc report_stage {stage {parasitics ""}} {
   }
   close $out
   report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $::build/reports/$stage.setup.txt
-  report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $::build/reports/$stage.hold.txt
+  set hold_corner [expr {"fast_plain" in $::timing_corners ? "fast_plain" : "fast"}]
+  report_checks -path_delay min -corner $hold_corner -format full_clock_expanded -digits 3 > $::build/reports/$stage.hold.txt
 }
 
 proc save_stage {stage} {

@@ -163,8 +163,12 @@ if {[llength $channel_buffers] != 4} {
 # channel, and its routed net went round the SRAMs with 2.4 times the estimated capacitance,
 # which made the capture registers behind it 0.4 ns late (run 6). Macro clusters are therefore
 # held to the register clusters' 60 um, which keeps each within one channel.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+#
+# Only the root gets sg13g2_buf_16. Offered it, the tree builder used it for all of its 501
+# buffers, which drew 12.5 mW of release 1.3's 32.8 mW, and its 224 dummy loads drew another
+# 1.0 mW. A cluster of up to 8 sinks within 60 um needs no more than sg13g2_buf_4.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
   -distance_between_buffers 300 -obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -217,6 +221,90 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 puts "cts: $channel_delays buffers lengthen the channel branches to clk's mean latency"
+
+# The tree builder times a clock gate's pin as a sink, so the registers behind each gate and its
+# drive buffer come about 0.2 ns after the free registers of the same branch. Each branch's
+# register tree is delayed at its root until its mean latency is within 0.12 ns of the gated
+# registers' in that branch: one buffer there does what about 200 balance buffers at the leaves
+# did in release 1.3.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+proc registers_below {net} {
+  set registers {}
+  foreach inst [clock_loads $net] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $master]} {
+      lappend registers $inst
+      continue
+    }
+    foreach pin {X GCLK} {
+      set output [$inst findITerm $pin]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend registers {*}[registers_below [$output getNet]]
+      }
+    }
+  }
+  return $registers
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    foreach register [registers_below [[$inst findITerm GCLK] getNet]] {
+      dict set gated $register 1
+    }
+  }
+}
+set register_delays 0
+foreach root [$block getInsts] {
+  if {![regexp {^clkbuf_regs_\d+_$} [$root getName]]} {
+    continue
+  }
+  set tree {}
+  foreach register [registers_below [[$root findITerm X] getNet]] {
+    dict set tree $register 1
+  }
+  set branch {}
+  foreach register [registers_below [[$root findITerm A] getNet]] {
+    if {[dict exists $gated $register] && ![dict exists $tree $register]} {
+      dict set branch $register 1
+    }
+  }
+  while {[dict size $branch] && $register_delays < 24} {
+    estimate_parasitics -placement
+    set tree_entries {}
+    set branch_entries {}
+    foreach entry [dict get [sink_latencies] clk slow] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $entry 1]]]
+      if {[dict exists $tree $inst]} {
+        lappend tree_entries $entry
+      } elseif {[dict exists $branch $inst]} {
+        lappend branch_entries $entry
+      }
+    }
+    if {![llength $tree_entries] || ![llength $branch_entries]} {
+      break
+    }
+    set gap [expr {[mean_latency $branch_entries] - [mean_latency $tree_entries]}]
+    puts "cts: [$root getName] clocks [llength $tree_entries] registers [format %.3f $gap] ns before the\
+      [llength $branch_entries] gated registers of its branch"
+    if {$gap < 0.12} {
+      break
+    }
+    lassign [$root getLocation] x y
+    insert_buffer -net [[[$root findITerm A] getNet] getName] -load_pins [list [$root getName]/A] -buffer_cell sg13g2_buf_8 \
+      -buffer_name clk_register_delay_$register_delays -net_name clk_register_delay_$register_delays \
+      -location [list [ord::dbu_to_microns [expr {$x + [um 10.0]}]] [ord::dbu_to_microns $y]]
+    incr register_delays
+  }
+}
+puts "cts: $register_delays buffers delay the register trees"
 
 # skew: in rounds, a buffer goes in ahead of the early sinks of each leaf net until every clk
 # register arrives within 0.3 ns of the latest sink at the slow corner. Routing added up to 0.2 ns

@@ -3,7 +3,11 @@ source [file dirname [info script]]/decap.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/clock_network.tcl
 
-load_stage $env(ECO_FROM).odb
+# Each corner is timed twice, with the fill grounded and without fill (*_plain). Release 1.3
+# repaired hold on the filled extraction alone, where the fill's capacitance slows the data paths,
+# and sign-off, which extracts the layout without fill, read +0.026 ns at the fast corner after a
+# margin of 0.1 ns (run 20).
+load_stage $env(ECO_FROM).odb {slow fast slow_plain fast_plain}
 set ::clock_tree_built 1
 read_constraints $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -12,6 +16,9 @@ set block [ord::get_db_block]
 # the routed wires, extracted with each corner's capacitance as at sign-off, give the repairs
 # their starting point
 read_corner_spefs $build/$env(ECO_TO)_before
+foreach corner {slow fast} {
+  read_spef -corner ${corner}_plain $build/$env(ECO_TO)_before_plain_$corner.spef
+}
 report_stage $env(ECO_TO)_before
 
 proc cell_state {} {
@@ -131,8 +138,9 @@ foreach name $names {
 # first part until it is routed, so a path through the new buffer reads slower than it routes:
 # u_fq2's data inputs ended at -0.037 ns of hold after a margin of 0.05 ns (run 11) and at
 # -0.018 ns after 0.1 ns (run 12). A margin of 0.2 ns took 3,408 hold buffers, so a second round
-# on the first round's extraction repairs what routing leaves.
-repair_timing -hold -hold_margin 0.1
+# on the first round's extraction repairs what routing leaves. The margin is 0.12 ns, so that the
+# routing of the second round's buffers still leaves sign-off 0.1 ns.
+repair_timing -hold -hold_margin 0.12
 
 # Buffers that drive antenna diodes alone go, and the diodes return to the buffer's input net.
 # repair_design counts the diodes in a net's fanout, so it split two such nets in run 13 and left
