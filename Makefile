@@ -4,7 +4,7 @@ CONFIG := signoff/cauca_vse.toml
 
 .PHONY: all ci cases test-model bench mutants early check-floorplan model signoff own-checks feed-points \
   check-floorplan-final fill-timing-final density-report-final clean layout-image cell-count correlation \
-  power-breakdown
+  power-breakdown clock-report-filled
 
 all: final
 
@@ -45,7 +45,7 @@ ci: test-model mutants row-sim place early check-floorplan
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan-final scan-shift four-state check-pins check-current-density clock-report-final \
-  check-ports row-timing fill-timing-final density-report-final drop-count-rtl drop-count-gate
+  check-ports row-timing fill-timing-final clock-report-filled density-report-final drop-count-rtl drop-count-gate
 
 # The row simulation of the final netlist runs beside the sign-off command, since it takes half an
 # hour on one thread.
@@ -68,6 +68,12 @@ check-floorplan-final: final
 # fill timing and density of the released layout
 fill-timing-final density-report-final: %-final: final
 	$(MAKE) --no-print-directory $* FLOW_BUILD=$(RELEASE_BUILD)
+
+# the clock report again on fill-timing's extraction, with the metal fill grounded
+clock-report-filled:
+	@mkdir -p $(RELEASE_BUILD)/reports/filled
+	$(MAKE) --no-print-directory clock-report-final CLOCK_SPEF=$(RELEASE_BUILD)/6_final_filled \
+	  CLOCK_REPORT_DIR=$(RELEASE_BUILD)/reports/filled
 
 # feed points of the drop analysis, written into the sign-off configuration
 feed-points: final

@@ -8,7 +8,9 @@ corrected. A second review of the corrected plan added findings 10 to 13. Findin
 from the closure of the routed macro (runs 9 to 12), where they kept setup, slew and capacitance
 open, left an ECO wire open or kept two mutants alive. Findings 21 to 23 come from reading release
 1.1 as a layout for tape-out (runs 13 to 18), and findings 24 and 25 from the checks of run 18.
-Findings 26 and 27 come from the change of release 1.3 and its trials on run 19's layout.
+Findings 26 and 27 come from the change of release 1.3 and its trials on run 19's layout. Findings 28
+to 34 come from the review of release 1.4's power plan (specification, Power and Floorplan and clock
+structure), given only the requirements and the plan.
 The last column names the test or run that
 covers each finding. Bench runs are those of the top-level testbench, named by their ``+test``
 argument.
@@ -262,3 +264,61 @@ argument.
      - None in the macro. The chip's TopMetal2 straps and fill over the row meet the rule
        (integration notes). The item stays in signoff/pending as a fault of the command.
      - ``make density-report`` in run 20 (TopMetal2 0%, every other layer within its limits).
+   * - 28
+     - The balance windows (0.3 ns for registers, 0.4 ns for SRAM clock pins) did not say against
+       which latest sink they are taken, and the channel branches are not aligned again after the
+       register-tree delay. Taken per branch, every rule can hold with a register at L-0.69 ns and
+       SRAM pins at L-0.79 ns against a root branch register at L: 0.7 to 0.8 ns of skew.
+     - medium
+     - The windows are taken against the latest clk sink of the whole macro, as the flow does, and
+       the skew over every register, port register and SRAM clock pin is read on the routed layout.
+     - ``make clock-report-final`` and ``make clock-report-filled`` in run 21.
+   * - 29
+     - Insertion was estimated at 2.664 ns at the clock tree stage, 36 ps under the 2.7 ns cap, and
+       the plan gave no routed figure, none with the fill grounded, and no word on the 1.05 late
+       derate. The clock-net estimate (0.1428 fF/um) is below Metal4's and Metal5's extracted
+       values.
+     - medium
+     - Insertion is read on the routed layout's extraction, without fill and with it grounded. The
+       clock report's arrivals are late arrivals with the constraints' derate, so the 1.05 is in
+       every figure. Run 20's tree read 2.594 ns at the same stage and 2.318 ns routed.
+     - ``make clock-report-final`` and ``make clock-report-filled`` in run 21.
+   * - 30
+     - A sg13g2_buf_4 leaf that misses the clock-pin slew limit after routing, or with the fill
+       grounded, cannot be mended: the ECO's upsizing skips the clock drivers, which are held out of
+       repair, and every later stage stops if a clock driver changes.
+     - medium
+     - The plan states the limit (150 ps at typical) and that such a miss sends the layout back to
+       the clock tree stage with that cluster on sg13g2_buf_8.
+     - Sign-off's clock-pin slew and slew checks, and ``make fill-timing`` (slew with the fill
+       grounded), in run 21.
+   * - 31
+     - Grounded fill loads every wire at once. Floating fill can load a hold path's capture clock
+       fully and its data not at all, which is worse for hold than either extraction that the ECO
+       times, and the mirror case for setup. Smaller leaf buffers make the clock's share larger.
+     - low
+     - None in release 1.4. No extraction here models floating fill, and a mixed extraction (clock
+       nets from one SPEF, data nets from the other) was not built. The bound of the grounded
+       extraction stays a bound for each net alone.
+     - Not covered; listed as a weakness in the run record. ``make clock-report-filled`` gives the
+       clock latency change with the fill grounded in run 21.
+   * - 32
+     - The spare-flop procedure still offered a dummy load's pin, and its count of leaves with room
+       came from run 18's tree. Release 1.4 has no dummy loads. At the farthest group, 703 um of
+       clock wire adds about 73 ps, twice the estimated insertion margin.
+     - low
+     - The dummy-load option is removed from the procedure, and the leaves with room are counted
+       again on the final layout.
+     - The count on run 21's final layout (specification, Spare cells).
+   * - 33
+     - The expected savings added up to 8.3 mW where the trial that they came from measured 8.1 mW.
+     - low
+     - The table gives the trial's figures class by class (8.0 mW in all).
+     - Specification, Power; ``make power-breakdown`` on the trial's clock tree database.
+   * - 34
+     - The plan said that 519 gate copies never open in the workload, but the plane buffers'
+       capture gates open whenever the SRAMs are read for cubes.
+     - low
+     - The figure is that of the gate-level run: 519 copies open in fewer than 2% of the cycles (the
+       capture gates about 1.5%), and 165 in every cycle.
+     - Sign-off's activity of run 20, read by the run record's script.

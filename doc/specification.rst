@@ -78,8 +78,8 @@ spare cells, 82 groups                        1,148      14,134
 total, without fill and decap cells           39,289     676,739
 ============================================= ========== ==========
 
-Cells that drive nothing are the tree's 224 dummy loads, which it adds for balance, and the spare
-cells. The ECO removes any buffer of its own that drives only antenna diodes, and none is left.
+Cells that drive nothing are the spare cells. Release 1.3's tree also had 224 dummy loads, which
+release 1.4's leaves out. The ECO removes any buffer of its own that drives only antenna diodes, and none is left.
 Decap and plain fill cells are not counted.
 
 The RTL was frozen at commit 318a413. A later change needs a reason from a report, a review, a
@@ -88,7 +88,7 @@ timing report, takes the plane buffer's byte and bank selects from copies of the
 register beside the capture registers (plane buffers, below), since the path from that register
 through the channels and back to the compare missed setup by 0.66 ns at the slow corner in run 6.
 Function, slot order and latency are unchanged by it. The second is release 1.3, a change of this
-specification to DROP_COUNT and ID (Change record, below).
+specification to DROP_COUNT and ID (Change record, below), which release 1.4 merges into the RTL.
 
 Stream tap
 ~~~~~~~~~~
@@ -464,7 +464,8 @@ chip.
 
 The clk pin feeds a trunk of sg13g2_buf_16 buffers, about one every 250 um, up the column boundary to
 a root at band level, routed at double width and spacing. The tree below the root reaches the
-channels from their east ends. Each clock gate of the RTL is copied to leaf level, with at most eight
+channels from their east ends. It is built of sg13g2_buf_8 and sg13g2_buf_4, with sg13g2_buf_4 at
+each cluster of sinks, and without dummy loads (Power, below). Each clock gate of the RTL is copied to leaf level, with at most eight
 registers within 100 um of each copy, and drives them through one sg13g2_buf_8 beside it. The fanout
 limit of 8 holds on every clock net. The axi_clk tree is lengthened at its pin by buffers until its
 mean sink latency is within 0.1 ns of clk's at the slow corner, so the paths between the two clocks
@@ -475,9 +476,16 @@ route round the SRAMs to the channel's east end, which placement estimates miss 
 every clock pin in a channel hangs on one sg13g2_buf_16 at the channel's east end, fed from the trunk
 net ahead of the root, and the tree below it stays inside the channel. Each branch is lengthened at
 its east end until the mean latency of the clock pins in its channel is within 0.1 ns of clk's. The
-tree's macro sinks (clock gates and SRAM clock pins) are clustered within 60 um. A buffer then goes
-in ahead of each group of early sinks within 60 um of one another until every register arrives
-within 0.3 ns of the latest sink at the slow corner. An SRAM clock pin is brought only within
+tree's macro sinks (clock gates and SRAM clock pins) are clustered within 60 um, and the registers
+apart from them. The tree builder times a gate copy's clock pin as its sink, so the registers behind
+a gate and its drive buffer arrive about 0.2 ns after the free registers of the same branch. The
+register tree of each branch (clk's root and each channel) is therefore delayed at its root by
+sg13g2_buf_8 buffers until its mean latency at the slow corner is within 0.12 ns of the mean of the
+gated registers in that branch. A buffer then goes in ahead of each group of early sinks within
+60 um of one another until every register arrives within 0.3 ns of the latest clk sink of the whole
+macro at the slow corner. The channel branches are not aligned again after these two steps, so the
+skew over every register, port register and SRAM clock pin is read on the routed layout (``make
+clock-report-final``), with the fill grounded too (``make clock-report-filled``). An SRAM clock pin is brought only within
 0.4 ns, since any delay on it comes off its read path. Every clock net and every buffer that drives
 one is then held out of timing repair (dont_touch), and each later stage stops if a clock net's
 driver changes.
@@ -504,16 +512,18 @@ repairs slew and capacitance with 15% margin, since routing pushed nets repaired
 over it.
 
 The ECO stage, the final report, the clock report and the views read the SPEF of each corner. The
-ECO's SPEF is that of the layout as the fill stage will fill it, with the fill on a grounded net
-(Fill and timing, below). The ECO repairs slew and capacitance with 10% margin and setup in
+ECO times each corner twice, on the layout as the fill stage will fill it, with the fill on a
+grounded net (Fill and timing, below), and on the layout without fill, which sign-off extracts. The ECO repairs slew and capacitance with 10% margin and setup in
 functional mode with 0.1 ns, with sg13g2_buf_8 and sg13g2_buf_16 as its only buffers, since a new
 buffer's nets have no parasitics until they are routed. The drivers of pins still over a slew or
 capacitance limit, and of SRAM inputs over 0.5 ns against their limit of 0.595 ns at the slow
 corner, then go up one drive strength. A logic gate whose stage takes over 0.5 ns on a path with
 less than 0.3 ns of setup slack drives a long wire, and gets a sg13g2_buf_8 beside it (eco_drive),
 since repair_timing cannot rebuffer on extracted parasitics (RSZ-0075) and the kit has some gates,
-sg13g2_o21ai among them, at one drive strength only. It repairs hold in both modes with 0.1 ns. A
-second round repeats all of it on the extraction of the first, since a split or buffered net keeps
+sg13g2_o21ai among them, at one drive strength only. It repairs hold in both modes with 0.12 ns at
+every one of the four, which leaves 0.1 ns after the second round's buffers are routed. Release 1.3
+repaired hold on the filled extraction alone, where the fill slows the data paths, and sign-off read
++0.026 ns at the fast corner (run 20). A second round repeats all of it on the extraction of the first, since a split or buffered net keeps
 the old net's parasitics until it is routed and reads slower or faster than it routes. A buffer left driving only antenna diodes is
 removed and the diodes go back to its input net, since repair counts diodes in a net's fanout and
 sign-off does not. Decap cells within 40 um of a new or resized cell come out while the new cells
@@ -522,6 +532,52 @@ where the routed wires have not seen one. It routes again the nets whose pins ch
 of the double-width clock trunk and every net with an antenna diode, and keeps the other wires as
 extracted. Detailed routing rewrote kept trunk wires and left them open without an error (run 9),
 while the other clock nets that it rewrote stayed connected.
+
+Power
+-----
+
+Power is judged on the testbench's sustained workload, at the typical corner and 115 MHz, with the
+activity of a gate-level run (sign-off's power check). ``make power-breakdown`` splits it by class
+of cell, and the clock network's share by the unit whose registers and SRAMs it clocks. Release 1.3
+drew 32.8 mW (run 20), of which the clock network took 21.8 mW and the flip-flops 10.4 mW, nearly
+all of it in their clock pins. The logic, the SRAMs and leakage together drew 0.7 mW.
+
+=================== ======= =========== ================= ====================
+Class, run 20       Cells   Power (mW)  Release 1.4 plan  Expected saving (mW)
+=================== ======= =========== ================= ====================
+tree buffers        545     13.07       sg13g2_buf_8 and  5.6
+                                        sg13g2_buf_4
+                                        below the root
+dummy loads         224     0.99        none              1.0
+balance buffers     805     3.77        register trees    1.3
+                                        delayed at their
+                                        roots
+clock gates         684     1.71        unchanged         0
+gate drive buffers  684     2.22        unchanged         0.2, lighter loads
+flip-flops          4,579   10.36       unchanged         0
+SRAMs               8       0.04        unchanged         0
+other logic         31,590  0.58        unchanged         0
+=================== ======= =========== ================= ====================
+
+Leakage, 0.07 mW, is that of the decap and fill cells, and is left out of the table. The expected
+savings are those of a trial of the release 1.4 tree on run 20's placement, judged at the clock
+tree stage with report_power on the same activity, class by class: 32.9 mW before and 24.8 mW after
+(8.0 mW), with insertion 2.664 ns and skew 0.279 ns estimated at the slow corner against 2.594 and
+0.317 ns for run 20's tree, which read 2.318 and 0.307 ns on its routed layout. The target of
+release 1.4 is 27.9 mW, 15% below release 1.3.
+
+The tree builder used sg13g2_buf_16 for all of its 501 buffers when offered it, and a cluster of up
+to 8 sinks within 60 um needs no more than sg13g2_buf_4. Its dummy loads balanced the branches of
+its own H-trees, which the balance rounds below the tree do again. Once the tree is built, its
+drivers are held out of repair, so a leaf that misses the clock-pin slew limit (150 ps at the
+typical corner) after routing cannot be mended by the ECO. Such a miss sends the layout back to the
+clock tree stage with that cluster on sg13g2_buf_8.
+
+The clock gates and the RTL stay as they are. In the workload, 519 of the 684 gate copies open
+in fewer than 2% of the cycles (the plane buffers' capture gates about 1.5%), and their registers
+draw almost no clock power, while the other 165 (the vertex lane's and the dispatcher's advance
+gates) open in every cycle. A gate for the free registers would open in every cycle of the
+workload too. No register therefore changes its contents in any cycle where release 1.3's did not.
 
 Spare cells
 -----------
@@ -594,9 +650,8 @@ run 13, extracted with a trial metal fill and without it, gave SPEFs that differ
 alone. The fill's effect is therefore bounded by an extraction with the fill on a grounded net,
 which gives each wire more capacitance than floating fill can. ``make fill-timing`` times the final
 layout at each corner and in each mode with that extraction and without it, and fails where the
-filled layout misses setup, hold, slew or capacitance. The ECO repairs on the same grounded-fill
-extraction of its input, so the margin that sign-off's figures show over the filled ones is the
-fill's effect.
+filled layout misses setup, hold, slew or capacitance. The ECO repairs on both extractions of its
+input, so setup meets the filled layout and hold the layout without fill.
 
 ========== ========================= ========================= ======================
 Run 19     setup, func (ns)          hold, func (ns)           capacitance slack (pF)
@@ -676,11 +731,18 @@ Release Change                                           Reason
         VERTEX_COUNT still wrap.                         that wraps reads as a small one after the wrap
 1.3     ID reads 0x56534502 (0x56534501 in releases      software must tell release 1.3 from release 1.2
         1.0 to 1.2)
+1.4     the layout is built again with a clock tree of   the processor places four instances, and the
+        sg13g2_buf_8 and sg13g2_buf_4 below its root and clock network drew two thirds of release 1.3's
+        without dummy loads (Power, above), and release  32.8 mW
+        1.3's RTL change is part of the RTL. Function,
+        registers, ID, ports, pins, pin order and
+        outline are those of release 1.3.
 ======= ================================================ ================================================
 
 The change of release 1.3 comes after RTL freeze, and its reason is this change of the
-specification. The frozen RTL and scripts stay as they are, and the changed RTL is a patch that the
-build applies to a copy. In the layout of release 1.2 the change is made from the spare cell groups
-(Spare cells, above) in the metal and via layers alone. A write of DROP_COUNT clears it as in
+specification. In release 1.3 the frozen RTL and scripts stayed as they were, and the changed RTL
+was a patch that the build applied to a copy. Release 1.4 builds the whole layout again, so the
+patch is part of the RTL and the testbench, and release 1.3 is rebuilt from its own record commit. In the layout of release 1.2 the change was made
+from the spare cell groups (Spare cells, above) in the metal and via layers alone. A write of DROP_COUNT clears it as in
 release 1.2, and a write that meets a drop has the outcome given in the interface reference, Outcomes
 where requests meet.

@@ -141,6 +141,8 @@ source $env(POWER_ACTIVITY)
 
 set rows {}
 set flop_clock_sum 0.0
+set clock_wire 0.0
+set clock_pins 0.0
 set by_unit {}
 set total 0.0
 foreach inst [$block getInsts] {
@@ -154,6 +156,21 @@ foreach inst [$block getInsts] {
   }
   if {$class eq "flop"} {
     set flop_clock_sum [expr {$flop_clock_sum + [dict get $flop_clock $inst]}]
+  }
+
+  # the switching power of a clock cell's output net, shared between its wire and its pins
+  if {$class in {tree_buffer balance_buffer gate_drive clock_gate}} {
+    foreach pin [get_pins -of_objects [dict get $sta_inst $inst] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set wire [$net wire_capacitance $scene max]
+        set pins [$net pin_capacitance $scene max]
+        if {$wire + $pins > 0} {
+          set clock_wire [expr {$clock_wire + $switching * $wire / ($wire + $pins)}]
+          set clock_pins [expr {$clock_pins + $switching * $pins / ($wire + $pins)}]
+        }
+      }
+    }
   }
 
   # the clock network by the unit that it serves
@@ -173,6 +190,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# how often each gate copy opens: its gated clock's toggles against clk's
+set clock_rate [lindex [get_property [get_ports clk] activity] 0]
+set openings {rarely 0 sometimes 0 always 0}
+foreach inst [$block getInsts] {
+  if {[class_of $inst] ne "clock_gate"} {
+    continue
+  }
+  set pin [get_pins -of_objects [dict get $sta_inst $inst] -filter "direction == output"]
+  set share [expr {[lindex [get_property $pin activity] 0] / $clock_rate}]
+  dict incr openings [expr {$share < 0.02 ? "rarely" : ($share > 0.99 ? "always" : "sometimes")}]
+}
+
 set report [open $env(POWER_REPORT) w]
 puts $report [format "%-16s %7s %10s %10s %10s %10s" class cells internal_mw switching_mw leakage_mw total_mw]
 foreach class {tree_buffer dummy_load balance_buffer clock_gate gate_drive flop sram logic physical} {
@@ -181,7 +210,11 @@ foreach class {tree_buffer dummy_load balance_buffer clock_gate gate_drive flop 
     [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$sum * 1e3}]]
 }
 puts $report [format "%-16s %7s %10s %10s %10s %10.3f" total "" "" "" "" [expr {$total * 1e3}]]
-puts $report [format "flops: %.3f mW with the clock pin's activity alone" [expr {$flop_clock_sum * 1e3}]]
+puts $report [format "flops: %.3f mW with every pin but the clock held at 0" [expr {$flop_clock_sum * 1e3}]]
+puts $report [format "clock nets: switching %.3f mW in their wires and %.3f mW in the pins that they drive" \
+  [expr {$clock_wire * 1e3}] [expr {$clock_pins * 1e3}]]
+puts $report [format "gate copies: %d open in under 2%% of the cycles, %d in over 99%%, %d between" \
+  [dict get $openings rarely] [dict get $openings always] [dict get $openings sometimes]]
 puts $report ""
 puts $report [format "%-16s %10s" unit clock_mw]
 foreach unit [lsort [dict keys $by_unit]] {
