@@ -481,8 +481,8 @@ apart from them. The tree builder times a gate copy's clock pin as its sink, so 
 a gate and its drive buffer arrive about 0.2 ns after the free registers of the same branch. The
 register tree of each branch (clk's root and each channel) is therefore delayed at its root by
 sg13g2_buf_8 buffers until its mean latency at the slow corner is within 0.12 ns of the mean of the
-gated registers in that branch. A buffer then goes in ahead of each group of early sinks within
-60 um of one another until every register arrives within 0.3 ns of the latest clk sink of the whole
+gated registers in that branch. A buffer then goes in, at the pin of the group's first sink, ahead
+of each group of early sinks within 60 um of one another until every register arrives within 0.3 ns of the latest clk sink of the whole
 macro at the slow corner. The channel branches are not aligned again after these two steps, so the
 skew over every register, port register and SRAM clock pin is read on the routed layout (``make
 clock-report-final``), with the fill grounded too (``make clock-report-filled``). An SRAM clock pin is brought only within
@@ -615,8 +615,8 @@ and every row point lies within 139 um of a group.
 
 A metal-only change that uses a spare flop cuts its CLK from the tie and joins it to a leaf net of
 the clock tree beside the group. A leaf net carries at most 8 clock pins (the kit's fanout limit),
-so the flop takes a net with fewer, or the pin of a dummy load that the tree builder added for
-balance. The leaf's load then grows by one clock pin and its wire, about 3 to 5 fF, which delays
+so the flop takes a net with fewer. Release 1.4's tree has no dummy loads to give up a pin. The
+leaf's load then grows by one clock pin and its wire, about 3 to 5 fF, which delays
 that leaf's registers by a few ps at the slow corner. Skew and insertion delay move by the same few
 ps, and the clock report must be run on the changed layout, as for any change of the tree. In run
 18, 989 leaf nets have room for one more clock pin, at a median of 29 um from a group. The farthest

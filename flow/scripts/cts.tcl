@@ -343,9 +343,12 @@ for {set round 0} {$round < 6} {incr round} {
   # SRAMs with 0.76 ns of slew and put the routed skew at 0.82 ns (run 7). Each buffer then
   # drives at most 8 pins within 60 um, which sg13g2_buf_4 does within the clock slew limit.
   dict for {net pins} $early {
+    # Sinks are placed by their pins. The corner of an SRAM's outline lies at the core's west edge,
+    # and a balance buffer put there for u_pb0's clock pin made it the latest sink at 2.727 ns
+    # (run 21, clock tree stage).
     set sinks {}
     foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       lappend sinks [list [$box xMin] [$box yMin] $pin]
     }
     foreach group [split_groups $sinks 8 60] {
