@@ -4,7 +4,7 @@ CONFIG := signoff/cauca_vse.toml
 
 .PHONY: all ci cases test-model bench mutants early check-floorplan model signoff own-checks feed-points \
   check-floorplan-final fill-timing-final density-report-final clean layout-image cell-count correlation \
-  power-breakdown clock-report-filled
+  power-breakdown clock-report-filled liberty-diff
 
 all: final
 
@@ -107,4 +107,15 @@ cell-count: final
 	  CELL_COUNT_DB=$(FLOW_BUILD)/$$stage.odb CELL_COUNT_SYNTH=$(FLOW_BUILD)/1_synth.odb \
 	  CELL_COUNT_REPORT=$(FLOW_BUILD)/reports/cell_count_$$stage.txt \
 	  $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/cell_count.tcl || exit 1; \
+	done
+
+# the Liberty models of build/views against a release's (LIBERTY_BEFORE, a git revision): the largest
+# change of each kind of arc at each corner
+LIBERTY_BEFORE ?= 9f26dae
+liberty-diff:
+	@mkdir -p $(VIEWS_WORK)
+	@for corner in slow typ fast; do \
+	  git show $(LIBERTY_BEFORE):views/cauca_vse_$$corner.lib > $(VIEWS_WORK)/before_$$corner.lib || exit 1; \
+	  echo "$$corner:"; \
+	  $(PYTHON) $(FLOW_DIR)/scripts/liberty_diff.py $(VIEWS_WORK)/before_$$corner.lib $(VIEWS_DIR)/cauca_vse_$$corner.lib || exit 1; \
 	done

@@ -148,12 +148,12 @@ are runs/2026-12-25_fill_and_spares.rst and runs/2026-12-26_fill_timing.rst.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface reference, integration notes, design review record |
-| rtl/ | SystemVerilog RTL, one module per file, frozen at release 1.2 |
-| tb/ | self-checking top-level testbench, and the gate-level scan shift and four-state runs |
+| rtl/ | SystemVerilog RTL, one module per file, with release 1.3's change to DROP_COUNT and ID |
+| tb/ | self-checking top-level testbench, the saturation bench of DROP_COUNT, and the gate-level scan shift, four-state and row runs |
 | model/ | Python reference model, test-case generator, Murphi models of the chain protocol |
 | tests/ | model tests and the generated test cases |
 | flow/ | constraints by mode, synthesis settings, the OpenROAD stages, views and own checks |
-| eco/ | release 1.3's change on release 1.2: RTL and bench patches, change list and its generator, change stage, saturation bench, mask list |
+| eco/ | the stage and checks of a metal-only change on the released layout: change stage, change-list reader, start check, mask list |
 | signoff/ | sign-off configuration, locked limits, feed points and the list of open items |
 | runs/ | run table, run records, sign-off record and the layout picture |
 
@@ -171,13 +171,14 @@ pytest, jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the RTL row simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the Murphi models of the chain protocol (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `fill`, `final` | the frozen flow stages of release 1.2; each saves its database under build/flow and runs again only when its inputs' content changes |
-| `make eco-src`, `eco-synth`, `eco-change`, `eco-final` | release 1.3: the patched copies of the RTL and benches, their synthesis, the change on release 1.2's final database, and its final stage, in build/eco |
-| `make check-start`, `check-change-list`, `mask-list` | the start's checksums against run 19's, the change list written again from the start, and the XOR of each GDS layer against release 1.2's |
-| `make drop-count-rtl`, `drop-count-gate` | the saturation bench on the patched RTL and on a netlist (`DROP_NETLIST`, default the final one) |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `fill`, `final` | the flow stages; each saves its database under build/flow and runs again only when its inputs' content changes |
+| `make power-breakdown` | power by class of cell and the clock network's by unit, on sign-off's workload activity (`POWER_DB`, `POWER_SPEF`; an empty `POWER_SPEF` estimates a placed stage) |
+| `make drop-count-rtl`, `drop-count-gate` | the saturation bench on the RTL and on a netlist (`DROP_NETLIST`, default the final one) |
+| `make eco-src`, `eco-synth`, `eco-change`, `eco-final`, `check-start`, `mask-list` | a later metal-only change on build/flow's final layout, in build/eco: patched copies of the RTL and benches (`eco/*.patch`), their synthesis, the change list (`ECO_CHANGE_LIST`) applied to the final database, its final stage, the start's checksums (`ECO_START_SUMS`) and the XOR of each GDS layer against the start's |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order in build/views |
-| `make signoff` | everything from a clean checkout: release 1.2's flow, the change, views, the sign-off command and every own check (`check-start`, `check-change-list`, `check-floorplan-final`, `scan-shift`, `four-state`, `check-pins`, `check-current-density`, `clock-report-final`, `check-ports`, `row-timing`, `fill-timing-final`, `density-report-final`, `drop-count-rtl`, `drop-count-gate`, `mask-list`), with `row-sim-gate` beside the sign-off command (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make fill-timing`, `fill-timing-final` | a final layout (`FLOW_BUILD`; `-final` for release 1.3's) timed at each corner and mode with its metal fill grounded and without it; fails where the filled layout misses setup, hold, slew or capacitance |
+| `make signoff` | everything from a clean checkout: the flow, views, the sign-off command and every own check (`check-floorplan-final`, `scan-shift`, `four-state`, `check-pins`, `check-current-density`, `clock-report-final`, `check-ports`, `row-timing`, `fill-timing-final`, `clock-report-filled`, `density-report-final`, `drop-count-rtl`, `drop-count-gate`), with `row-sim-gate` beside the sign-off command (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make fill-timing`, `fill-timing-final` | a final layout (`FLOW_BUILD`) timed at each corner and mode with its metal fill grounded and without it; fails where the filled layout misses setup, hold, slew or capacitance |
+| `make clock-report-final`, `clock-report-filled` | insertion delay, skew and clock-pin slew of every register and SRAM clock pin on the final layout's extraction, and on fill-timing's extraction with the fill grounded |
 | `make density-report`, `density-report-final` | a final GDS's density by layer, global and lowest and highest 800 um window |
 | `make feed-points` | writes the drop analysis' feed points into signoff/feed_points.toml from the routed layout |
 | `make layout-image` | draws runs/layout.png from the routed layout: SRAMs, pins and cells coloured by unit |

@@ -64,6 +64,10 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-26 | run 20, release 1.2 rebuilt by the frozen flow from an empty build folder | 58c0426 | 6_final of build/flow | 39,289 | 53.2% | - | - | - | 0 | DEF and database equal to run 19's | 676,739 |
 | 2026-12-26 | run 20, the change of release 1.3 and make signoff (record) | 9f26dae | signoff (OPEN: drc TM2.c, the command's row; every own check passed) | 39,289 | 53.2% | +0.271 (+0.184 with fill grounded) | 0 | +0.240 / +0.026 | 0 | TM2.c only, with main, extra and density rules; lvs pass | 676,739 |
 | 2026-12-26 | run 20, `signoff run --release` on the record commit | 9f26dae | release (FAIL: drc TM2.c, nothing may be pending; 30 passed) | 39,289 | 53.2% | +0.271 | 0 | +0.240 / +0.026 | - | TM2.c only; lvs pass | 676,739 |
+| 2026-12-26 | trial A on run 20's placement: sg13g2_buf_4 and _8 below the root, no dummy loads | before 914e49c | 4_cts | 38,622 | 52.5% | -0.916 (scan_en free) | -80.9 | +0.074 / -0.079 | - | - | 654,211; 26.40 mW estimated |
+| 2026-12-26 | trial C on run 20's placement: A, and register trees delayed at their roots | 914e49c | 4_cts | - | - | -0.914 (scan_en free) | - | +0.084 / -0.102 | - | - | 24.82 mW estimated |
+| 2026-12-26 | run 21, release 1.4 from an empty build folder | 914e49c | 4_cts (FAIL: insertion 2.727 ns at u_pb0's clock pin, estimate) | - | - | - | - | - | - | - | - |
+| 2026-12-26 | trial D on run 21's placement: balance buffers at their sink's pin | 7ab2388 | 4_cts | - | - | -0.023 with scan_en at 0 (-1.022 free) | -0.02 | +0.135 / +0.028 | - | - | 23.50 mW estimated |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
@@ -78,3 +82,4 @@ Records:
 - [2026-12-25_fill_and_spares.rst](2026-12-25_fill_and_spares.rst): spare cells, decap cells, fill, the kit's density and extra rules, and the record run 18
 - [2026-12-26_fill_timing.rst](2026-12-26_fill_timing.rst): drive buffers in the ECO for timing with the fill, tiled GatPoly fill, and the record run 19
 - [2026-12-26_metal_eco.rst](2026-12-26_metal_eco.rst): the metal-only change of release 1.3 on the spare cells, its trials, and the record run 20
+- [2026-12-26_power.rst](2026-12-26_power.rst): power recovery of release 1.4: release 1.3's power by class, the clock tree trials, and the record run 22
