@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # one corner a session: with several loaded, the fast view gets the slow corner's clock-to-output
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
   set corner $::env(VIEWS_CORNER)
   define_corners $corner
+  set ::timing_corners [list $corner]
   set ::rc_corners [list $corner]
   foreach lib $::flow([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
