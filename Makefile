@@ -4,7 +4,7 @@ CONFIG := signoff/cauca_vse.toml
 
 .PHONY: all ci cases test-model bench mutants early check-floorplan model signoff own-checks feed-points \
   check-floorplan-final fill-timing-final density-report-final clean layout-image cell-count correlation \
-  power-breakdown clock-report-filled liberty-diff
+  power-breakdown clock-report-filled liberty-diff check-drop-in
 
 all: final
 
@@ -45,7 +45,8 @@ ci: test-model mutants row-sim place early check-floorplan
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan-final scan-shift four-state check-pins check-current-density clock-report-final \
-  check-ports row-timing fill-timing-final clock-report-filled density-report-final drop-count-rtl drop-count-gate
+  check-ports row-timing fill-timing-final clock-report-filled density-report-final drop-count-rtl drop-count-gate \
+  check-drop-in
 
 # The row simulation of the final netlist runs beside the sign-off command, since it takes half an
 # hour on one thread.
@@ -109,13 +110,28 @@ cell-count: final
 	  $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/cell_count.tcl || exit 1; \
 	done
 
-# the Liberty models of build/views against a release's (LIBERTY_BEFORE, a git revision): the largest
-# change of each kind of arc at each corner
-LIBERTY_BEFORE ?= 9f26dae
+# the views of build/views against a release's (RELEASE_BEFORE, a git revision): the largest change
+# of each kind of Liberty arc at each corner, and the abstract and pin order, which a drop-in keeps
+RELEASE_BEFORE ?= 9f26dae
 liberty-diff:
 	@mkdir -p $(VIEWS_WORK)
 	@for corner in slow typ fast; do \
-	  git show $(LIBERTY_BEFORE):views/cauca_vse_$$corner.lib > $(VIEWS_WORK)/before_$$corner.lib || exit 1; \
+	  git show $(RELEASE_BEFORE):views/cauca_vse_$$corner.lib > $(VIEWS_WORK)/before_$$corner.lib || exit 1; \
 	  echo "$$corner:"; \
 	  $(PYTHON) $(FLOW_DIR)/scripts/liberty_diff.py $(VIEWS_WORK)/before_$$corner.lib $(VIEWS_DIR)/cauca_vse_$$corner.lib || exit 1; \
 	done
+
+check-drop-in:
+	@mkdir -p $(VIEWS_WORK)
+	@git show $(RELEASE_BEFORE):views/cauca_vse.lef > $(VIEWS_WORK)/before.lef
+	@git show $(RELEASE_BEFORE):views/pin_order.cfg > $(VIEWS_WORK)/before_pin_order.cfg
+	@test -s $(VIEWS_DIR)/cauca_vse.lef -a -s $(VIEWS_DIR)/pin_order.cfg || { echo "check-drop-in: FAIL, no views"; exit 1; }
+	@status=0; \
+	cmp -s $(VIEWS_WORK)/before_pin_order.cfg $(VIEWS_DIR)/pin_order.cfg || { echo "check-drop-in: FAIL, the pin order differs"; status=1; }; \
+	lines=$$(diff $(VIEWS_WORK)/before.lef $(VIEWS_DIR)/cauca_vse.lef | grep -c '^[<>]'); \
+	other=$$(diff $(VIEWS_WORK)/before.lef $(VIEWS_DIR)/cauca_vse.lef | grep '^[<>]' | grep -vc ANTENNADIFFAREA); \
+	if [ $$lines -gt 0 ]; then \
+	  echo "check-drop-in: FAIL, $$lines LEF lines differ from $(RELEASE_BEFORE)'s, $$other of them other than ANTENNADIFFAREA"; status=1; \
+	fi; \
+	if [ $$status = 0 ]; then echo "check-drop-in: PASS, LEF and pin order equal $(RELEASE_BEFORE)'s"; fi; \
+	exit $$status

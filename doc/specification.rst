@@ -530,7 +530,11 @@ sign-off does not. Decap cells within 40 um of a new or resized cell come out wh
 are legalized, and each returns to its own place where that is still free, so no decap cell stands
 where the routed wires have not seen one. It routes again the nets whose pins changed, the 25 nets
 of the double-width clock trunk and every net with an antenna diode, and keeps the other wires as
-extracted. Detailed routing rewrote kept trunk wires and left them open without an error (run 9),
+extracted. A last stage (5_4_drive) extracts the second round's routed layout, with the fill grounded
+and without it, and puts a sg13g2_buf_8 beside every driver still over a slew or capacitance limit,
+since the second round's hold buffers have no wires until they are routed. In run 22, which had no
+such stage, three sg13g2_dlygate4sd3_1 hold buffers drove up to 317.9 fF against 300 at the slow
+corner. Detailed routing rewrote kept trunk wires and left them open without an error (run 9),
 while the other clock nets that it rewrote stayed connected.
 
 Power
@@ -619,9 +623,10 @@ so the flop takes a net with fewer. Release 1.4's tree has no dummy loads to giv
 leaf's load then grows by one clock pin and its wire, about 3 to 5 fF, which delays
 that leaf's registers by a few ps at the slow corner. Skew and insertion delay move by the same few
 ps, and the clock report must be run on the changed layout, as for any change of the tree. In run
-18, 989 leaf nets have room for one more clock pin, at a median of 29 um from a group. The farthest
-group, in the sparse north-east of the logic column, is 703 um from one, so a change there takes a
-longer clock wire or the group's buffer on a nearer clock net, at the cost of a buffer's delay.
+22 (release 1.4), 843 leaf nets have room for one more clock pin, at a median of 53 um from a group
+(989 at 29 um in run 18). The farthest group, in the sparse north-east of the logic column, is
+679 um from one, so a change there takes a longer clock wire or the group's buffer on a nearer
+clock net, at the cost of a buffer's delay.
 
 Fill and timing
 ---------------
