@@ -272,7 +272,8 @@ argument.
      - medium
      - The windows are taken against the latest clk sink of the whole macro, as the flow does, and
        the skew over every register, port register and SRAM clock pin is read on the routed layout.
-     - ``make clock-report-final`` and ``make clock-report-filled`` in run 21.
+     - ``make clock-report-final`` and ``make clock-report-filled`` in run 23:
+       insertion 2.508 ns and skew 0.515 ns, and 2.615 and 0.488 ns with the fill grounded.
    * - 29
      - Insertion was estimated at 2.664 ns at the clock tree stage, 36 ps under the 2.7 ns cap, and
        the plan gave no routed figure, none with the fill grounded, and no word on the 1.05 late
@@ -281,8 +282,9 @@ argument.
      - medium
      - Insertion is read on the routed layout's extraction, without fill and with it grounded. The
        clock report's arrivals are late arrivals with the constraints' derate, so the 1.05 is in
-       every figure. Run 20's tree read 2.594 ns at the same stage and 2.318 ns routed.
-     - ``make clock-report-final`` and ``make clock-report-filled`` in run 21.
+       every figure. Run 20's tree read 2.594 ns at the same stage and 2.318 ns routed, and 2.395 ns
+       with the fill grounded.
+     - The same runs as finding 28.
    * - 30
      - A sg13g2_buf_4 leaf that misses the clock-pin slew limit after routing, or with the fill
        grounded, cannot be mended: the ECO's upsizing skips the clock drivers, which are held out of
@@ -290,8 +292,8 @@ argument.
      - medium
      - The plan states the limit (150 ps at typical) and that such a miss sends the layout back to
        the clock tree stage with that cluster on sg13g2_buf_8.
-     - Sign-off's clock-pin slew and slew checks, and ``make fill-timing`` (slew with the fill
-       grounded), in run 21.
+     - Sign-off's clock-pin slew (71.2 ps) and electrical checks in run 23, and ``make
+       fill-timing`` there (slew with the fill grounded). No clock leaf missed.
    * - 31
      - Grounded fill loads every wire at once. Floating fill can load a hold path's capture clock
        fully and its data not at all, which is worse for hold than either extraction that the ECO
@@ -301,7 +303,7 @@ argument.
        nets from one SPEF, data nets from the other) was not built. The bound of the grounded
        extraction stays a bound for each net alone.
      - Not covered; listed as a weakness in the run record. ``make clock-report-filled`` gives the
-       clock latency change with the fill grounded in run 21.
+       clock latency change with the fill grounded in run 23.
    * - 32
      - The spare-flop procedure still offered a dummy load's pin, and its count of leaves with room
        came from run 18's tree. Release 1.4 has no dummy loads. At the farthest group, 703 um of
@@ -309,7 +311,8 @@ argument.
      - low
      - The dummy-load option is removed from the procedure, and the leaves with room are counted
        again on the final layout.
-     - The count on run 21's final layout (specification, Spare cells).
+     - ``make check-floorplan-final`` in run 22: 843 leaf nets with room, at a median 53 um from
+       a group and at most 679 um.
    * - 33
      - The expected savings added up to 8.3 mW where the trial that they came from measured 8.1 mW.
      - low
@@ -321,4 +324,4 @@ argument.
      - low
      - The figure is that of the gate-level run: 519 copies open in fewer than 2% of the cycles (the
        capture gates about 1.5%), and 165 in every cycle.
-     - Sign-off's activity of run 20, read by the run record's script.
+     - ``make power-breakdown`` on run 20 and run 23 (518 copies under 2%, 169 over 99%).

@@ -149,6 +149,32 @@ differ from release 1.2's by at most 6 ps in clock-to-output delay. Port constra
 most 21 ps, except the setup constraint of axi_resetn, which grew by 338 ps at the slow corner (212
 ps on its other arc), since that input now reaches read data bit 1 through a spare mux.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3's design, with a clock tree of smaller buffers
+(Power in the specification). Every mask changes, so a chip takes it as a new macro. The pins, their
+layers and places, the obstructions and the pin order are those of release 1.3, and so are the
+function, the registers and ID (0x56534502). The abstract differs from release 1.3's in
+ANTENNADIFFAREA alone, on 60 pins (``make check-drop-in``, run 23): 29 chain outputs now read
+0.677 um2 instead of 1.414 um2, 27 pins gained an antenna diode's 2.015 um2 and 4 lost it. A
+chip that checks antennas at the macro's pins reads these figures from the new abstract. Against release 1.3's models (``make liberty-diff``, run 22) the
+Liberty models moved as follows:
+
+=================== ============ ============ ============ ==================================
+Arc                 Slow (ps)    Typical (ps) Fast (ps)    Largest at
+=================== ============ ============ ============ ==================================
+clock to output     1054         642          414          east_vx_data[78]
+setup               1207         733          474          s_axi_awaddr[6] (8.7 ns budget)
+hold                489          304          206          s_axi_awaddr[11]
+clock tree latency  178          120          94           clk
+output transition   25           16           12           east_st_valid, east_st_mag[7]
+=================== ============ ============ ============ ==================================
+
+The figures are the largest change of any value of each kind of table. The chain ports stay
+within their 3.3 ns budgets inside the macro, and a row of four instances timed from the new
+models meets setup and hold (README, run 23).
+
 What the views leave out
 ------------------------
 

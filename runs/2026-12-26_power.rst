@@ -27,14 +27,14 @@ By class of cell:
 Class, run 20       Cells   Internal (mW) Switching (mW) Leakage (mW) Total (mW)
 =================== ======= ============= ============== ============ ============
 tree buffers        545     8.647         4.423          0.001        13.071
-dummy loads         224     0.986         0             0            0.987
+dummy loads         224     0.986         0              0            0.987
 balance buffers     805     2.240         1.525          0            3.765
 clock gates         684     1.457         0.251          0            1.709
 gate drive buffers  684     1.398         0.824          0.001        2.223
 flip-flops          4,579   10.273        0.081          0.003        10.357
 SRAMs               8       0.037         0              0.002        0.039
 other logic         31,590  0.201         0.369          0.005        0.575
-decap and fill      127,385 0             0              0.073        0.073
+decap and fill      127385  0             0              0.073        0.073
 =================== ======= ============= ============== ============ ============
 
 The tree buffers are 501 sg13g2_buf_16 that the tree builder chose when offered sg13g2_buf_8 and
@@ -135,3 +135,99 @@ Run 21's placement is that of the merged RTL, whose logic cells have other names
 only the registers, gates and ports take run 20's activity and the rest take sta's propagated
 activity. Run 22 started from an empty build folder on 7ab2388, and its tree stage repeated trial D
 exactly.
+
+Run 22: the record run, and three overloaded hold buffers
+----------------------------------------------------------
+
+Run 22's views stopped once, since the view sessions' own read_libraries took no argument from the
+changed load_database; 407c898 mended that and was pulled into the checkout before the views were
+built again, with every flow stage unchanged. Its views were committed (ec6445d), and ``make signoff
+SIGNOFF_FLAGS=--record`` ran on that commit (record 8c9054c):
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 3 pins over; worst hold25173/X 317.9 fF (at most 300), hold25333/X 315.1 fF (at most 300)
+    SIGNOFF FAIL cauca_vse (not signed off): 27 passed; failed: electrical; open: drc
+
+Power was 23.28 mW, setup +0.700 ns in func at the slow corner and hold +0.120 ns at the fast one,
+with the ECO now repairing hold on the extraction without fill too. ``signoff run --release`` on
+8c9054c ended SIGNOFF FAIL with 28 checks passed and drc (TM2.c) and electrical failed. The
+project's checks passed but three: check-floorplan-final (utilization 52.5% against 53% within 0.5
+points), fill-timing (the same drivers, 3 pins over without fill and 9 with it grounded) and
+check-drop-in, which was written after the run (60 pins of the abstract differ in ANTENNADIFFAREA).
+
+The three drivers were sg13g2_dlygate4sd3_1 hold buffers of the ECO's second round, on the plane
+buffer's pack nets into the channels. A hold buffer goes in before its nets have wires, and after
+the second round nothing reads the wires that routing gives them. The delay cells come at one drive
+strength only, so the upsizing of the ECO rounds cannot take them. A stage after the second round
+(5_4_drive, c3207ba) extracts the routed layout with the fill grounded and without it and puts a
+sg13g2_buf_8 beside every driver still over a slew or capacitance limit. On run 22's database it
+found nine (eight hold buffers and one chain register), legalized the nine buffers with 778 decap
+cells lifted around them (759 went back), and routed their nets with no violation and, after one
+round of diodes, no antenna.
+
+Run 23: release 1.4's record
+----------------------------
+
+Run 23 is run 22 continued. Its checkout is c3207ba, and its build folder is run 22's build/flow,
+copied. Every stage up to 5_4_hold found its inputs unchanged by checksum and kept run 22's
+database, and 5_4_drive, fill, final and the views ran on the record's inputs. The views were
+committed (ad11836) and ``make signoff SIGNOFF_FLAGS=--record`` ran on that commit (record
+500f12e)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  power        4 of 4 items passed
+    OPEN  drc          3 of 4 items passed
+    SIGNOFF OPEN cauca_vse (not signed off): 28 passed; open: drc
+
+The 5_4_drive stage found the same nine drivers as on run 22's database and routed their nets
+clean. Hold at the fast corner fell from +0.120 ns to +0.058 ns, on a scan link of the dispatcher's
+entries (u_vertex_dispatch.g_entry[0].stored[60] to stored[49] SCD). The stage adds no cell on
+that path, so the change is in its clock or data wires, which the stage's detailed routing may
+rewrite where it clears violations, and the stage repairs no hold after routing. The figure is
+still met, but under the 0.1 ns that release 1.4 asks, and stays open.
+
+============================================ ===================== =====================
+Figure                                       Release 1.3, run 20   Release 1.4, run 23
+============================================ ===================== =====================
+Power, workload (mW)                         32.80                 23.29
+Clock network, sign-off's split (mW)         21.78                 12.23
+Setup, func, slow corner (ns)                +0.271                +0.703
+Setup, shift, slow corner (ns)               +13.66                +13.10
+Hold, fast, typical and slow corners (ns)    +0.026, +0.175,       +0.058, +0.140,
+                                             +0.240                +0.292
+Clock-pin slew, typical (ps)                 72.8                  71.2
+Port registers against the mean arrival (ps) 87                    172
+IR drop                                      0.125%                0.115%
+Placed cells, utilization                    39,289, 53.2%         38,444, 52.5%
+Wire length (um)                             2,656,700             2,593,633
+============================================ ===================== =====================
+
+``signoff run --release`` on 500f12e, with its own output folder, ended SIGNOFF FAIL
+with 29 checks passed, the record included, and drc failed on TM2.c, since a release allows
+nothing pending.
+
+The project's checks in run 23 passed but check-floorplan-final: scan-shift, four-state (ID
+0x56534502), check-pins, check-current-density (0.485 of the limit), clock-report-final (2.508 ns
+insertion, 0.515 ns skew), check-ports (2.548, 1.554 and 1.020 ns inside, models within 35 ps),
+row-timing (+3.611 ns setup, +0.745 ns hold), fill-timing (+0.343 ns setup at slow and +0.025 ns
+hold at fast with the fill grounded), clock-report-filled (2.615 ns, 0.488 ns), density-report,
+drop-count-rtl, drop-count-gate and row-sim-gate. check-drop-in, which the record commit does not
+yet have, failed when run on run 23's views from the next commit.
+
+Clk's insertion rose from 2.384 ns in run 22 to 2.508 ns, with the same skew, so the common clock
+path grew. The ECO rounds route the wide-rule trunk nets whole because detailed routing rewrites
+them, and 5_4_drive does not, which points at the stage's routing for both the insertion and the
+hold change. This was not traced further before landing.
+
+What failed or went unchecked:
+
+* Hold at the fast corner is +0.058 ns against the release's 0.1 ns (run 22: +0.120 ns, before the
+  5_4_drive stage).
+* check-drop-in fails: the abstract's ANTENNADIFFAREA differs from release 1.3's on 60 pins.
+* check-floorplan-final fails on utilization, 52.5% against 53% within 0.5 points, with the outline
+  fixed at RTL freeze and 845 fewer cells than release 1.3.
+* Grounded fill is still only a bound, and the mixed case of review finding 31 was not built.
+* Release 1.3 was rebuilt from its record commit up to its change's final stage, not through
+  sign-off.

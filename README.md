@@ -9,133 +9,153 @@ lane and an AXI4-Lite register block.
 
 ![routed macro: SRAMs, pins and cells coloured by unit](runs/layout.png)
 
-Release 1.3 is release 1.2 with a metal-only change from its spare cells: DROP_COUNT holds at
-0xFFFF_FFFF instead of wrapping, and ID reads 0x56534502. The frozen RTL, benches and flow rebuild
-release 1.2 (build/flow), and the change (eco/) connects 53 spare cells on its final database
-(build/eco); every cell and place of release 1.2 stays, and so do its Activ and GatPoly fill. `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout, from an empty build folder (run 20, record
-commit 9f26dae), ends SIGNOFF OPEN: 29 checks pass and drc is open on TM2.c alone, the kit's global
-TopMetal2 density of 25%. TopMetal2 is the chip's by the specification, so the macro draws none, and
-the sign-off command runs the density deck on the macro as if it were the chip, with no setting for
-a layer that the block must not draw. The item stands in signoff/pending as a fault of the command,
-and the stand-in is density-report's TopMetal2 figure with the integration notes' rule that the
-chip's straps and fill over the row meet the rule. Every other check passes, so one item is open and
-the macro is not signed off. The table gives each target with the figure of run 20 unless the row
-names another run. Release 1.2's figures are in its run record, runs/2026-12-26_fill_timing.rst.
+Release 1.4 is release 1.3's design at lower power: the same function, registers, ID, ports, pins,
+pin order and outline, built again with a clock tree of smaller buffers and without dummy loads.
+The RTL is release 1.3's, whose change to DROP_COUNT and ID is now part of rtl/. `make signoff
+SIGNOFF_FLAGS=--record` (run 23, record commit 500f12e) ends SIGNOFF OPEN: 28 checks pass and drc
+is open on TM2.c alone, the command's fault listed since release 1.2. Power on the bench's sustained
+workload is 23.29 mW against release 1.3's 32.8 mW (run 20) and the target of 27.9 mW, 29% less.
+Run 23 is run 22 continued: run 22 built every stage from an empty build folder on the record's flow
+inputs and ended SIGNOFF FAIL on three overloaded hold buffers, and run 23 took its build folder,
+with stages up to 5_4_hold unchanged by checksum, and ran the new 5_4_drive stage, fill, final,
+views and sign-off. Three of the release's targets are missed, so the macro is not signed off and
+release 1.4 is not complete: hold at the fast corner is +0.058 ns against the release's 0.1 ns,
+the abstract differs from release 1.3's in the antenna areas of 60 pins, and the project's
+floorplan check reads utilization 52.5% against 53% within 0.5 points (What stays open, below).
+The table gives each target with the figure of run 23 unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function: self-checking bench, nine runs on the changed RTL and its netlists | every run passes | pass (bench, gatesim) | run 20 sign-off, 9f26dae |
-| DROP_COUNT holds at 0xFFFF_FFFF; a clear with a drop gives 1; ID 0x56534502 | as specified | pass on the changed RTL and on the final netlist: DROP_COUNT held 0xFFFF_FFFF through at least 534 drops, a clear that met a drop counted it, the other counters wrapped, ID read 0x56534502; the frozen release 1.2 netlist fails the same bench | make drop-count-rtl and drop-count-gate in run 20 |
-| Equivalence of the changed layout with the changed RTL's netlist and with the RTL | proved | pass (equiv, rtl) | run 20 sign-off, 9f26dae |
-| Metal-only change on release 1.2's layout | no cell added, removed, resized or moved; Cont and TopVia1 to TopMetal2 unchanged | 0, 0, 0 and 0; those layers unchanged (frozen), 164 nets routed again | run 20 sign-off, 9f26dae |
-| Mask list against release 1.2 | front-end layers identical | only Metal1 to Metal5 and Via1 to Via4 differ | make mask-list in run 20 |
-| Start of the change | release 1.2's layout | DEF and database equal run 19's checksums | make check-start in run 20 |
-| Sustained stream rate (bench_sample_rate_pct) | at least 100 | 100 | run 20 sign-off, 9f26dae |
-| Vertex rate per lane in a burst (bench_vertex_rate_pct) | at least 100 | 100 | run 20 sign-off, 9f26dae |
-| Stream pass-through (bench_stream_latency_cycles) | at most 3 | 3 | run 20 sign-off, 9f26dae |
-| Idle vertex pass-through (bench_vertex_latency_cycles) | at most 3 | 3 | run 20 sign-off, 9f26dae |
-| Four instances in a row, RTL and final netlist | seams, settings and chain order match the model | pass on the changed RTL (CI) and on the final netlist (13,740 slots) | make row-sim (CI) and make row-sim-gate in run 20 |
-| Line and branch coverage | at least 90% | 99.5% lines, 99.3% branches | run 20 sign-off, 9f26dae |
-| Mutants caught, all and control | 85% and 70% | 100% and 95.0% (survivor 90: tb/README.rst, Mutants) | run 20 sign-off, 9f26dae |
+| Function: self-checking bench, nine runs on the RTL and its netlists | every run passes | pass (bench, gatesim) | run 23 sign-off, 500f12e |
+| DROP_COUNT holds at 0xFFFF_FFFF; a clear with a drop gives 1; ID 0x56534502 | as specified (release 1.3) | pass on the RTL and on the final netlist: DROP_COUNT held 0xFFFF_FFFF through at least 534 drops, a clear that met a drop counted it, ID read 0x56534502 | make drop-count-rtl and drop-count-gate in run 23 |
+| Equivalence of the layout with the RTL and its synthesized netlist | proved | pass (equiv, rtl) | run 23 sign-off, 500f12e |
+| Power, sustained workload at 115 MHz, typical corner | at most 27.9 mW (release 1.4) | 23.29 mW, of which the clock network 12.23 mW (release 1.3: 32.8 and 21.8 mW) | run 23 sign-off, 500f12e |
+| Drop-in: abstract and pin order of release 1.3 | equal | pin order equal; the LEF differs in ANTENNADIFFAREA on 60 pins alone (listed) | make check-drop-in on run 23's views |
+| Sustained stream rate (bench_sample_rate_pct) | at least 100 | 100 | run 23 sign-off, 500f12e |
+| Vertex rate per lane in a burst (bench_vertex_rate_pct) | at least 100 | 100 | run 23 sign-off, 500f12e |
+| Stream pass-through (bench_stream_latency_cycles) | at most 3 | 3 | run 23 sign-off, 500f12e |
+| Idle vertex pass-through (bench_vertex_latency_cycles) | at most 3 | 3 | run 23 sign-off, 500f12e |
+| Four instances in a row, RTL and final netlist | seams, settings and chain order match the model | pass on the RTL (CI) and on the final netlist (ROW PASS) | make row-sim (CI) and make row-sim-gate in run 23 |
+| Line and branch coverage | at least 90% | 99.5% lines, 99.3% branches | run 23 sign-off, 500f12e |
+| Mutants caught, all and control | 85% and 70% | 100% and 95.0% (survivor 90: tb/README.rst, Mutants) | run 23 sign-off, 500f12e |
 | Vertex lanes | 1 or 2 | 1 | runs/2026-12-24_synthesis_lanes.rst, 8629d89 |
-| Placed cells | about 31,000 planned; about 38,000 after correction | 39,289 placed, as release 1.2, 1,148 of them spare cells (53 now in use); 26,493 logic cells synthesized from the changed RTL | run 20 sign-off, 9f26dae |
-| Outline | height 1.3 x width, 53% utilization, fixed at RTL freeze | 1573.44 x 2044.98 um, 53.2% | make check-floorplan-final in run 20 |
-| Spare cell groups | every row point within about 150 um of a group | 82 groups, every row point within 139 um of one; the change uses 53 cells of 12 groups | make check-floorplan-final in run 20 |
-| Setup at 115 MHz, slow corner, both modes | no negative slack | +0.271 ns in func (+0.417 ns in release 1.2), +13.66 ns in shift | run 20 sign-off, 9f26dae |
-| Hold, every corner and mode | no negative slack | +0.026 ns (fast), +0.175 ns (typical), +0.240 ns (slow) | run 20 sign-off, 9f26dae |
-| Slew and capacitance | Liberty's limits | no pin over, every corner and mode | run 20 sign-off, 9f26dae |
-| Timing with the fill grounded, every corner and mode | setup, hold, slew and capacitance met | met: setup +0.184 ns at slow in func (+0.272 ns without fill), hold +0.085 ns at fast, no slew or capacitance pin over | make fill-timing in run 20 |
-| Clock-pin slew, typical corner | at most 150 ps | 72.8 ps | run 20 sign-off, 9f26dae |
-| Port registers against the mean clock arrival | within 500 ps | 87 ps | run 20 sign-off, 9f26dae |
-| Clock insertion delay and skew over every register and SRAM, slow corner | at most 2.7 and 0.6 ns | 2.318 and 0.307 ns (0.126 ns at fast), as release 1.2 | make clock-report-final in run 20 |
-| Chain port paths inside the macro, each corner | at most 3.3 ns | 2.405 ns slow, 1.471 ns typical, 0.974 ns fast | make check-ports in run 20 |
-| Liberty models against the routed macro, each corner | within 250 ps | within 35 ps on 418 arcs at each corner | make check-ports in run 20 |
-| Four-instance row from the models, slow and fast | setup and hold met, 0.4 ns skew both ways | worst setup +4.139 ns (slow), worst hold +0.692 ns (fast) | make row-timing in run 20 |
-| Pin mirror on the LEF and the routed DEF | east mirrors west; north free | 155 pairs mirrored, 127 south, none north | make check-pins in run 20 |
-| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.125% (1.49 mV, VSS) | run 20 sign-off, 9f26dae |
-| DC current density | the kit's limits | worst 0.724 of the limit (VSS Metal1, at minimum width) | make check-current-density in run 20 |
-| Power, sustained workload | - | 32.8 mW | run 20 sign-off, 9f26dae |
-| DRC: the kit's main rules, extra rules and density rules, with the fill | clean | clean but TM2.c (TopMetal2 density 0%; the command's fault, listed) | run 20 sign-off, 9f26dae |
-| LVS, antennas, routing | clean | clean | run 20 sign-off, 9f26dae |
-| Density by layer, global and lowest 800 um window | the kit's: Activ 35 to 55%, window 25 to 65%; metals 35 to 60%, window 25 to 75%; TopMetal1 25 to 70% | Activ 38.5% (window 34.5%), GatPoly 25.7%, Metal1 to Metal5 38.9 to 45.1% (lowest window 27.4%), TopMetal1 47.4%, TopMetal2 0% | make density-report in run 20 |
-| Scan shift through eight chains, axi_clk at 40 and 80 ns | every bit | pass | make scan-shift in run 20 |
-| No unknown control output after reset (four-state) | none | pass, ID read 0x56534502 | make four-state in run 20 |
+| Placed cells | about 31,000 planned; about 38,000 after correction | 38,444 placed, 1,148 of them spare cells; 26,493 logic cells synthesized | run 23 sign-off, 500f12e |
+| Outline | height 1.3 x width, 53% utilization, fixed at RTL freeze | 1573.44 x 2044.98 um, as release 1.3; utilization 52.5%, under the floorplan check's 53% within 0.5 points (listed) | run 23 sign-off and make check-floorplan-final |
+| Spare cell groups | every row point within about 150 um of a group | 82 groups, every row point within 141 um of one; 843 leaf clock nets with room for a spare flop, at most 679 um from a group | make check-floorplan-final in run 23 |
+| Setup at 115 MHz, slow corner, both modes | no negative slack | +0.703 ns in func (+0.271 ns in release 1.3), +13.10 ns in shift | run 23 sign-off, 500f12e |
+| Hold, every corner and mode | no negative slack; at least +0.1 ns at fast (release 1.4) | +0.058 ns (fast, under the release's 0.1 ns; listed), +0.140 ns (typical), +0.292 ns (slow); run 22 read +0.120 ns at fast | run 23 and run 22 sign-off |
+| Slew and capacitance | Liberty's limits | no pin over, every corner and mode (run 22: three hold buffers up to 317.9 fF against 300) | run 23 sign-off, 500f12e |
+| Timing with the fill grounded, every corner and mode | setup, hold, slew and capacitance met | met: setup +0.343 ns at slow in func (+0.656 ns without fill on the same extraction), hold +0.025 ns at fast, no slew or capacitance pin over | make fill-timing in run 23 |
+| Clock-pin slew, typical corner | at most 150 ps | 71.2 ps | run 23 sign-off, 500f12e |
+| Port registers against the mean clock arrival | within 500 ps | 172 ps | run 23 sign-off, 500f12e |
+| Clock insertion delay and skew over every register and SRAM, slow corner | at most 2.7 and 0.6 ns | 2.508 and 0.515 ns (run 22: 2.384 and 0.515 ns); 2.615 and 0.488 ns with the fill grounded | make clock-report-final and clock-report-filled in run 23 |
+| Chain port paths inside the macro, each corner | at most 3.3 ns | 2.548 ns slow, 1.554 ns typical, 1.020 ns fast (release 1.3: 2.405, 1.471, 0.974) | make check-ports in run 23 |
+| Liberty models against the routed macro, each corner | within 250 ps | within 35 ps at each corner | make check-ports in run 23 |
+| Four-instance row from the models, slow and fast | setup and hold met, 0.4 ns skew both ways | worst setup +3.611 ns (slow), worst hold +0.745 ns (fast), with 0.4 ns of skew both ways | make row-timing in run 23 |
+| Pin mirror on the LEF and the routed DEF | east mirrors west; north free | 155 pairs mirrored on the LEF and the routed DEF, 127 south, none north | make check-pins in run 23 |
+| Static IR drop, fed at the chip's TopMetal2 crossings | at most 3% per rail | 0.115% (1.38 mV) | run 23 sign-off, 500f12e |
+| DC current density | the kit's limits | worst 0.485 of the limit (VDD Metal1; release 1.3: 0.724) | make check-current-density in run 23 |
+| DRC: the kit's main rules, extra rules and density rules, with the fill | clean | clean but TM2.c (TopMetal2 density 0%; the command's fault, listed) | run 23 sign-off, 500f12e |
+| LVS, antennas, routing | clean | clean | run 23 sign-off, 500f12e |
+| Density by layer, global and lowest 800 um window | the kit's: Activ 35 to 55%, window 25 to 65%; metals 35 to 60%, window 25 to 75%; TopMetal1 25 to 70% | Activ 38.4% (window 34.5%), GatPoly 25.8%, Metal1 to Metal5 39.0 to 45.6% (lowest window 27.2%), TopMetal1 47.4%, TopMetal2 0% | make density-report in run 23 |
+| Scan shift through eight chains, axi_clk at 40 and 80 ns | every bit | pass | make scan-shift in run 23 |
+| No unknown control output after reset (four-state) | none | pass, ID read 0x56534502 | make four-state in run 23 |
 | Chain protocol models | no error or deadlock | both pass | make model, e47b98c |
+
+## Release 1.4: power
+
+Release 1.4 changes the clock tree alone (specification, Power). Release 1.3's tree builder,
+offered sg13g2_buf_8 and sg13g2_buf_16, had used sg13g2_buf_16 for all of its 501 buffers and added
+224 dummy loads, and 805 balance buffers held the free registers back to the gated ones. Release
+1.4's tree uses sg13g2_buf_8 and sg13g2_buf_4 below its sg13g2_buf_16 root, adds no dummy loads,
+and delays each branch's register tree at its root by the clock gate's delay. Its balance buffers
+stand at their sink's pin: release 1.3's stood at the first sink's cell corner, which for an SRAM
+clock pin is 386 um away at the core's west edge, and most of its 805 came from that. The gates,
+their copies and the RTL stay as they were, since the workload keeps the free registers and the
+lane's gated ones busy in every cycle. Power by class of cell (`make power-breakdown` on sign-off's
+database, SPEF and workload activity):
+
+| Class | Release 1.3, run 20 (mW) | Release 1.4, run 23 (mW) | Change (mW) |
+|---|---|---|---|
+| tree buffers | 13.07 (545 cells) | 7.85 (568) | -5.22 |
+| dummy loads | 0.99 (224) | 0 (0) | -0.99 |
+| balance buffers | 3.77 (805) | 0.32 (72) | -3.45 |
+| clock gates | 1.71 (684) | 1.71 (687) | +0.00 |
+| gate drive buffers | 2.22 (684) | 2.32 (687) | +0.10 |
+| flip-flops | 10.36 (4,579) | 10.37 (4,579) | +0.01 |
+| SRAMs | 0.04 (8) | 0.04 (8) | +0.00 |
+| other logic | 0.58 | 0.61 | +0.03 |
+| decap and fill leakage | 0.07 | 0.07 | +0.00 |
+| total | 32.80 | 23.29 | -9.51 |
+
+In sign-off's own split for run 23 the clock network draws 12.23 mW (21.78 mW in run 20), the
+flip-flops 10.37 mW and the logic 0.65 mW. The clock network's power by unit is in
+runs/2026-12-26_power.rst.
+
+The Liberty models are those of a new layout. Against release 1.3's (`make liberty-diff`, run 23):
+clock-to-output delays moved by up to 1.05 ns at the slow corner (east_vx_data[78]), 0.64 ns at
+typical and 0.41 ns at fast, setup constraints by up to 1.21 ns (s_axi_awaddr[6], against its
+8.7 ns budget), hold constraints by up to 0.49 ns, the clock-tree latencies by up to 0.18 ns and
+output transitions by at most 25 ps. The row from the new models meets setup and hold (table). The abstract and the pin order are release 1.3's but for
+ANTENNADIFFAREA on 60 pins (`make check-drop-in`): 29 chain outputs whose port buffers came out of
+timing repair smaller (0.677 instead of 1.414 um2), 27 pins that now have an antenna diode (2.015
+um2) and 4 that no longer have one. Every mask changes.
+
+
+| Exit criterion | Result, run 23 |
+|---|---|
+| The macro signs off | not met: SIGNOFF OPEN on TM2.c alone, the command's fault; the release's own hold, drop-in and utilization items are open too |
+| The pin-mirror check passes | pass: 155 pairs mirrored on the LEF and the routed DEF, 127 pins south, none north |
+| The models agree with the routed macro within 250 ps at each corner, and the row meets setup and hold at slow and fast | pass: the models agree within 35 ps at each corner, and the row meets setup (+3.611 ns at slow) and hold (+0.745 ns at fast) with 0.4 ns of skew both ways |
+| The bench measures the three-cycle pass-through and sustains one sample per cycle with bursts of one vertex per lane per cycle | pass: 3 and 3 cycles, 100% sample rate, 100% vertex rate |
+
+`signoff run --release` on the record commit 500f12e, with its own output folder: SIGNOFF FAIL with 29 checks passed, the record included, and drc failed on TM2.c, since a release allows nothing pending. On
+run 22's record commit 8c9054c it had ended SIGNOFF FAIL with 28 checks passed and drc and
+electrical failed. CI (.ci/run with an empty HOME) passed on clean clones of 914e49c in 19 minutes
+and of cadc0b1, whose tree is that of 77240f8 on main without run 23's views and record, in 19
+minutes.
+
+What stays open (signoff/pending):
+
+- Hold at the fast corner is +0.058 ns in run 23, met but under release 1.4's 0.1 ns. Run 22 read
+  +0.120 ns. The 5_4_drive stage routes its new nets without a hold repair after it, and the
+  path that fell, a scan link between the dispatcher's entries, carries none of its cells
+  (runs/2026-12-26_power.rst).
+- The abstract differs from release 1.3's in ANTENNADIFFAREA on 60 pins (`make check-drop-in`).
+  Pins, layers, places, obstructions and pin order are equal. The chain outputs' port buffers come
+  out of timing repair at other sizes in a new layout, and the antenna diodes at the inputs differ.
+- The project's floorplan check reads utilization 52.5% against 53% within 0.5 points. The outline
+  is fixed at RTL freeze and kept for the drop-in, and the new tree has 845 fewer cells, so no cell
+  is added to restore the figure.
+- TM2.c, as in releases 1.2 and 1.3. The macro cannot meet a global TopMetal2 density of 25% while
+  TopMetal2 is the chip's, and the sign-off command has no setting for a layer that the block must
+  not draw.
 
 ## Release 1.3
 
-The change request: the firmware reads DROP_COUNT over long acquisitions to detect overload, and a
-count that wraps at 2^32 reads as a small one after the wrap. DROP_COUNT (0x028) therefore holds at
-0xFFFF_FFFF, a write still clears it, and a write that meets a drop leaves 1. The other counters
-keep wrapping. ID (0x000) reads 0x56534502. Ports, pins, pin order, outline, the stream, the chain,
-every other register, the latency and the port budgets are those of release 1.2 (Change record in
-the specification).
+Release 1.3 (run 20, record commit 9f26dae) is release 1.2 with a metal-only change from its spare
+cells: DROP_COUNT holds at 0xFFFF_FFFF instead of wrapping, and ID reads 0x56534502. Its figures and
+mask list are in runs/2026-12-26_metal_eco.rst and doc/integration.rst. It is built from its own
+record commit, in a worktree beside this checkout:
 
-How it is built:
+    git worktree add ../cauca_vse-1.3 9f26dae
+    cd ../cauca_vse-1.3
+    make signoff          # release 1.2's flow, the change in build/eco, views, sign-off
 
-- `eco/rtl.patch` and `eco/bench.patch` change copies of the frozen RTL and benches in
-  build/eco/src (`make eco-src`), and `eco/design.json` names the copies. `make eco-synth`
-  synthesizes the changed RTL for sign-off's equivalence check.
-- `eco/change_list.txt`, written by `eco/spare_map.py` from release 1.2's final DEF, names every
-  pin connection of the change: 53 spare cells of 12 groups, the nets they join and the pins they
-  cut. The incrementer of release 1.2 forms no AND of the count without the drop event, so the
-  change builds the 32-bit AND from spare gates and feeds the carry chain at its base and at bits
-  12, 16 and 24 (runs/2026-12-26_metal_eco.rst).
-- `make eco-change` applies the list to release 1.2's final database, routes only the changed nets
-  and the clock trunk's nets, gives a net over the antenna ratio the input of an unused spare
-  inverter (one net in run 20), and draws the metal fill again with the kit's rules. `make
-  eco-final` writes the DEF, netlist, SPEF and GDS by the flow's own final stage.
-- signoff/cauca_vse.toml judges the change's layout, with `[frozen]` against release 1.2's
-  database (the same cells in the same places, Cont and TopVia1 to TopMetal2 unchanged) and goals
-  of no cell added, removed, resized or moved.
+This was run here, without the last step: `make eco-final check-start` in a worktree of 9f26dae
+with an empty build folder rebuilt release 1.2 (check-start PASS, run 19's checksums) and then the
+change. The change's DEF and database equal run 20's byte for byte, and the XOR of every layer of
+the two GDS files is empty (eco/mask_list.py: nothing changed). The sign-off command was not run
+on that rebuild.
 
-The mask list (`make mask-list`, an XOR of each GDS layer against release 1.2's, run 20): Metal1
-to Metal5 and Via1 to Via4 differ, with the change's wires and the metal fill drawn again around
-them; Activ, GatPoly, Cont and every other front-end layer, TopVia1 and TopMetal1 are identical,
-fill included. doc/integration.rst gives the XOR areas. On a GDS with one cell moved by one site,
-the same check reports Activ, GatPoly, Cont and pSD and fails.
-
-| View | File | Made by |
-|---|---|---|
-| GDS, with fill | build/views/cauca_vse.gds | `make views` (not committed) |
-| LEF abstract, equal to release 1.2's | views/cauca_vse.lef | `make views copy-views` |
-| Liberty, slow, typical and fast | views/cauca_vse_slow.lib, _typ.lib, _fast.lib | `make views copy-views` |
-| netlist | build/views/cauca_vse.v | `make views` (not committed) |
-| SPEF, one per corner | build/views/cauca_vse_slow.spef, _typ, _fast | `make views` (not committed) |
-| SDC, one per mode | build/views/cauca_vse_func.sdc, _shift.sdc | `make views` (not committed) |
-| pin order, equal to release 1.2's | views/pin_order.cfg | `make views copy-views` |
-
-The committed views equal the rebuilt ones (sign-off's rebuilt check in run 20). Against release
-1.2, the Liberty models' clock-to-output delays moved by at most 6 ps and their port constraints
-by at most 21 ps, but for axi_resetn's setup constraint, which grew by 338 ps at the slow corner
-since that input now reaches read data bit 1 through a spare mux (doc/integration.rst, Release
-1.3 masks).
-
-| Exit criterion | Result, run 20 |
-|---|---|
-| The macro signs off | not met: SIGNOFF OPEN on TM2.c alone, the command's fault |
-| The pin-mirror check passes | pass: 155 pairs mirrored on the LEF and the routed DEF, no pin on the north edge |
-| The models agree with the routed macro within 250 ps at each corner, and the row meets setup and hold at slow and fast | pass: the models agree within 35 ps at each corner, and the row meets setup (+4.139 ns at slow) and hold (+0.692 ns at fast) with 0.4 ns of skew both ways |
-| The bench measures the three-cycle pass-through and sustains one sample per cycle with bursts of one vertex per lane per cycle | pass: 3 and 3 cycles, 100% sample rate, 100% vertex rate |
-
-`signoff run --release` on the record commit 9f26dae, with its own output folder, ends SIGNOFF FAIL
-with 30 checks passed, the record included, and drc failed on TM2.c, since a release allows
-nothing pending. CI (.ci/run with an empty HOME) passed on clean clones of ca162dc, whose flow
-inputs are those of the record, in 19 minutes, and of f435527 in 16 minutes.
-
-What stays open:
-
-- TM2.c. The macro cannot meet a global TopMetal2 density of 25% while TopMetal2 is the chip's, and
-  the sign-off command has no setting for a layer that the block must not draw. The chip's
-  TopMetal2 straps and fill over the row meet the rule.
-- The saturation is checked by an own bench (`make drop-count-rtl`, `make drop-count-gate`), not
-  by the sign-off command's bench, whose rules forbid a bench that reaches inside the design, and
-  no counter in the command's bench can reach 2^32 events. The own bench preloads the counters by a
-  deposit of one clock edge (tb/README.rst, Release 1.3).
-- The change's own path is now the slowest of the macro: +0.271 ns at the slow corner from the
-  DROP_COUNT write decode through the change's mux into the counter's ripple, against +0.417 ns
-  for release 1.2's worst path.
+The change stage of release 1.3 (eco/) stays for a later metal-only change on release 1.4. `make
+eco-change` applies a change list (`ECO_CHANGE_LIST`) to build/flow's final database, routes only
+the changed nets and draws the metal fill again, `make eco-final` writes its views, `make
+check-start` compares the start with the release's checksums (`ECO_START_SUMS`) and `make
+mask-list` gives the XOR of each GDS layer against the start's. Release 1.3's change list, spare
+map, patches and sign-off configuration were written for release 1.2's netlist and stay in its
+record commit: a later change writes its own, and its sign-off configuration takes a `[frozen]`
+table as release 1.3's did. These targets have not been run on release 1.4.
 
 ## Release 1.2
 

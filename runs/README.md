@@ -68,6 +68,10 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-26 | trial C on run 20's placement: A, and register trees delayed at their roots | 914e49c | 4_cts | - | - | -0.914 (scan_en free) | - | +0.084 / -0.102 | - | - | 24.82 mW estimated |
 | 2026-12-26 | run 21, release 1.4 from an empty build folder | 914e49c | 4_cts (FAIL: insertion 2.727 ns at u_pb0's clock pin, estimate) | - | - | - | - | - | - | - | - |
 | 2026-12-26 | trial D on run 21's placement: balance buffers at their sink's pin | 7ab2388 | 4_cts | - | - | -0.023 with scan_en at 0 (-1.022 free) | -0.02 | +0.135 / +0.028 | - | - | 23.50 mW estimated |
+| 2026-12-26 | run 22, release 1.4 from an empty build folder, make signoff (record) | 8c9054c | signoff (FAIL: electrical, 3 hold buffers up to 317.9 fF; drc TM2.c open) | 38,431 | 52.5% | +0.700 (+0.349 with fill grounded) | 0 | +0.362 / +0.120 | 0 | TM2.c only; lvs pass | 652,609; 23.28 mW |
+| 2026-12-26 | run 22, `signoff run --release` on the record commit | 8c9054c | release (FAIL: drc TM2.c, electrical; 28 passed) | 38,431 | 52.5% | +0.700 | 0 | +0.362 / +0.120 | - | TM2.c only | 652,609 |
+| 2026-12-26 | trial of the 5_4_drive stage on run 22's database | c3207ba | 5_4_drive | - | - | - | - | - | - | 0 router markers, 0 antenna violations | 9 drivers buffered |
+| 2026-12-26 | run 23, run 22's build continued with 5_4_drive, make signoff (record) | 500f12e | signoff (OPEN: drc TM2.c) | 38,444 | 52.5% | +0.703 | 0 | +0.292 / +0.058 | 0 | TM2.c only; lvs pass | 652,843; 23.29 mW |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
@@ -82,4 +86,4 @@ Records:
 - [2026-12-25_fill_and_spares.rst](2026-12-25_fill_and_spares.rst): spare cells, decap cells, fill, the kit's density and extra rules, and the record run 18
 - [2026-12-26_fill_timing.rst](2026-12-26_fill_timing.rst): drive buffers in the ECO for timing with the fill, tiled GatPoly fill, and the record run 19
 - [2026-12-26_metal_eco.rst](2026-12-26_metal_eco.rst): the metal-only change of release 1.3 on the spare cells, its trials, and the record run 20
-- [2026-12-26_power.rst](2026-12-26_power.rst): power recovery of release 1.4: release 1.3's power by class, the clock tree trials, and the record run 22
+- [2026-12-26_power.rst](2026-12-26_power.rst): power recovery of release 1.4: release 1.3's power by class, the clock tree trials, run 22 and the record run 23
