@@ -30,7 +30,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb

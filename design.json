@@ -37,6 +37,7 @@
       "+test=latency +case=idle",
       "+test=chain +case=workload",
       "+test=drop +case=drop",
+      "+test=workload +case=drop",
       "+test=axi +case=drop",
       "+test=settings +case=settings",
       "+test=restart +case=restart",

@@ -17,6 +17,10 @@ max = 27.9
 figure = "clock_power"
 value = "clock_power_mw"
 
+# two bench runs play the workload test, so the one whose activity gives power is named
+[power]
+workload = "test=workload,case=workload"
+
 # the kit's density rules on the filled layout, and its extra rules on every run, not only at a
 # release
 [decks]
@@ -67,3 +71,8 @@ built = "build/views/cauca_vse_*.lib"
 [[rebuilt]]
 committed = "views/pin_order.cfg"
 built = "build/views/pin_order.cfg"
+
+# plane 0 marked as a volume start, checked with every plane entry accepted
+[[fault]]
+patch = "tests/faults/volume_start_plane_one.patch"
+fails = "bench:run/test=workload,case=drop"

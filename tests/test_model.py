@@ -135,6 +135,13 @@ def test_drop_rule():
     assert rule.status_drop
 
 
+def test_volume_start_accepted():
+    rule = model.DropRule()
+    assert rule.entry(63, False) == (0, 0)
+    assert rule.entry(0, False) == (1, 0)
+    assert rule.entry(1, False) == (0, 0)
+
+
 def test_drop_count_saturates():
     instance = model.Instance()
     rule = instance.drop_rule
