@@ -77,7 +77,7 @@ argument.
        or see a dropped plane tail.
      - medium
      - Each plane entry becomes a marker slot with the plane number, volume start and drop bit.
-     - Bench runs workload and drop (marker slots against the model).
+     - Bench runs workload, drop and workload on the drop case (marker slots against the model).
    * - 8
      - Thresholds and shift took effect when written, so two instances written a few cycles apart
        converted the shared seam beam with different settings.
@@ -126,7 +126,8 @@ argument.
      - medium
      - Every captured plane pushes an entry. Volume start and drop stay pending until an entry is
        accepted, and drop means any loss since the last accepted entry.
-     - Bench run drop (volume boundary, refused entry).
+     - Bench runs drop (volume boundary, refused entry) and workload on the drop case (volume boundary,
+       every entry accepted).
    * - 14
      - Every stage before routing estimated wires with the platform's nominal RC, which read the
        channel nets of run 9 at 0.79 of their extracted capacitance at the slow corner (Metal5 at

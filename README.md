@@ -197,7 +197,7 @@ pytest, jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the RTL row simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the RTL row simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the Murphi models of the chain protocol (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `fill`, `final` | the flow stages; each saves its database under build/flow and runs again only when its inputs' content changes |
