@@ -22,9 +22,17 @@ listed since release 1.2. So the macro is not signed off. The project's floorpla
 check fail, as in release 1.4, and stay listed (What stays open, below). The table gives each
 target with the figure of run 25 unless the row names another run.
 
+The bench has had a twelfth run since 8f8868c: its workload test on the drop case, which accepts
+plane 0's entry and so checks the volume-start bit of plane 0's and plane 1's markers
+(tb/README.rst, Planted faults). Run 26 rebuilt release 1.5 from an empty build folder on 08df71c,
+whose RTL and flow are run 25's, in 2.6 hours. `make signoff` gave run 25's figures, and the
+command's record check passed against runs/signoff.csv. It ends SIGNOFF OPEN with 31 checks passed,
+now including the faults check, and drc open on TM2.c alone.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function: self-checking bench, eleven runs on the RTL and its netlists | every run passes | pass (bench 15 of 15 items, gatesim 22 of 22) | run 25 sign-off, 6cf644a |
+| Function: self-checking bench, twelve runs on the RTL and its netlists | every run passes | pass (bench 16 of 16 items, gatesim 24 of 24) | run 26 sign-off, 08df71c |
+| Planted faults (tests/faults) | each fails its named run | 1 of 1 caught: the volume-start fault fails the workload run on the drop case | run 26 sign-off, 08df71c |
 | Stream tap after a reset between header words (restart_sine, restart_cosine) | plane not captured, as the model | pass; both runs fail on release 1.4's tap (`make bench` on d623ad7 with the old tap) | run 25 sign-off, 6cf644a |
 | DROP_COUNT holds at 0xFFFF_FFFF; a clear with a drop gives 1; ID 0x56534502 | as specified (release 1.3) | pass on the RTL and on the final netlist: DROP_COUNT held 0xFFFF_FFFF through at least 534 drops, a clear that met a drop counted it | make drop-count-rtl and drop-count-gate in run 25 |
 | Equivalence of the layout with the RTL and its synthesized netlist | proved | pass (equiv, rtl) | run 25 sign-off, 6cf644a |

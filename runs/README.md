@@ -81,6 +81,7 @@ otherwise. Area is standard-cell area without fill.
 | 2026-12-27 | run 25, first final layout, `signoff run --only antenna` | da040f1 | antenna (FAIL: u_cube_classifier.voxel_range[8], Metal2 ratio 214.66 against 200) | - | - | - | - | - | - | - | - |
 | 2026-12-27 | run 25 with stage 5_4_antenna, make signoff (record) | 6cf644a | signoff (OPEN: drc TM2.c; own checks floorplan utilization and drop-in failed) | 38,201 | 52.4% | +0.517 (+0.302 with fill grounded) | 0 | +0.347 / +0.105 | 0 | TM2.c only; lvs pass | 649,787; 23.02 mW |
 | 2026-12-27 | run 25, `signoff run --release` | 578f036 | release (FAIL: drc TM2.c, nothing may be pending; 30 passed) | 38,201 | 52.4% | +0.517 | 0 | +0.347 / +0.105 | - | TM2.c only; lvs pass | 649,787 |
+| 2026-12-28 | run 26, release 1.5 rebuilt from an empty build folder with the twelve-run bench, make signoff | 08df71c | signoff (OPEN: drc TM2.c; own checks floorplan utilization and drop-in failed) | 38,201 | 52.4% | +0.517 (+0.302 with fill grounded) | 0 | +0.347 / +0.105 | 0 | TM2.c only; lvs pass | 649,787; 23.02 mW |
 
 The layout picture runs/layout.png is drawn by flow/scripts/layout_image.py (`make layout-image`).
 runs/signoff.csv is written by `signoff run --record` and holds the figures of the recorded sign-off.
@@ -97,3 +98,4 @@ Records:
 - [2026-12-26_metal_eco.rst](2026-12-26_metal_eco.rst): the metal-only change of release 1.3 on the spare cells, its trials, and the record run 20
 - [2026-12-26_power.rst](2026-12-26_power.rst): power recovery of release 1.4: release 1.3's power by class, the clock tree trials, run 22 and the record run 23
 - [2026-12-27_tap_reset.rst](2026-12-27_tap_reset.rst): the stream tap's repair for trig words before a reset, the trunk guard of 5_4_drive, the diode stage 5_4_antenna, run 24 and the record run 25 of release 1.5
+- [2026-12-27_volume_start.rst](2026-12-27_volume_start.rst): the bench run for an accepted plane 0 entry, the planted-fault check, and the rebuild and sign-off run 26
